@@ -1,7 +1,7 @@
 `default_nettype none
 
 module batam_pcs #(
-  parameter NUM_SEARCHERS = 8
+  parameter NUM_SEARCHERS = 6
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -58,12 +58,18 @@ module batam_pcs #(
 
   // clocks and resets
   wire core_rst;
+  wire core_rst_lead;
   wire axi_rst;
+  wire axi_rst_lead;
   wire axi_clk;
 
-  bpcs_rst_sync u_core_rst_sync (
+  // two cycles of lead cover a core reset that rises between two edges of axi_clk
+  bpcs_rst_sync #(
+    .LEAD(2)
+  ) u_core_rst_sync (
     .clk(clk),
     .rst_n_in(rst_n),
+    .rst_lead(core_rst_lead),
     .rst_out(core_rst)
   );
 
@@ -74,9 +80,12 @@ module batam_pcs #(
     .axi_clk(axi_clk)
   );
 
-  bpcs_rst_sync u_axi_rst_sync (
+  bpcs_rst_sync #(
+    .LEAD(1)
+  ) u_axi_rst_sync (
     .clk(axi_clk),
     .rst_n_in(axi_rst_n),
+    .rst_lead(axi_rst_lead),
     .rst_out(axi_rst)
   );
 
@@ -385,8 +394,10 @@ module batam_pcs #(
   bpcs_axil_regs u_axil_regs (
     .axi_clk(axi_clk),
     .axi_rst(axi_rst),
+    .axi_rst_lead(axi_rst_lead),
     .clk(clk),
     .core_rst(core_rst),
+    .core_rst_lead(core_rst_lead),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),

@@ -3,8 +3,10 @@
 module bpcs_axil_regs (
   input  wire         axi_clk,
   input  wire         axi_rst,
+  input  wire         axi_rst_lead,
   input  wire         clk,
   input  wire         core_rst,
+  input  wire         core_rst_lead,
 
   // bits 1:0 select a byte lane and are ignored
   /* verilator lint_off UNUSEDSIGNAL */
@@ -98,6 +100,9 @@ module bpcs_axil_regs (
   reg         bvalid_q;
   reg [1:0]   bresp_q;
 
+  // ready falls no later than the edge at which either reset takes effect
+  wire port_blocked = core_rst | core_rst_lead | axi_rst_lead;
+
   wire aw_take    = s_axi_awvalid & awready_q;
   wire w_take     = s_axi_wvalid & wready_q;
   wire write_go   = aw_held & w_held & ~bvalid_q;
@@ -119,8 +124,8 @@ module bpcs_axil_regs (
       bvalid_q     <= 1'b0;
       bresp_q      <= RESP_OKAY;
     end else begin
-      awready_q <= ~core_rst & ~aw_held_next & ~bvalid_next;
-      wready_q  <= ~core_rst & ~w_held_next & ~bvalid_next;
+      awready_q <= ~port_blocked & ~aw_held_next & ~bvalid_next;
+      wready_q  <= ~port_blocked & ~w_held_next & ~bvalid_next;
       aw_held   <= aw_held_next;
       w_held    <= w_held_next;
 
@@ -316,7 +321,7 @@ module bpcs_axil_regs (
       rvalid_q    <= 1'b0;
       rresp_q     <= RESP_OKAY;
     end else begin
-      arready_q <= ~core_rst & ~ar_held_next & ~rvalid_next;
+      arready_q <= ~port_blocked & ~ar_held_next & ~rvalid_next;
       ar_held   <= ar_held_next;
 
       // a core reset fails every read accepted and not yet answered

@@ -94,7 +94,9 @@ module bpcs_train_seq (
   reg  [31:0] score0;
   reg  [31:0] score1;
 
-  wire        request_taken = request_valid & trn_req_ready;
+  // no request is offered in the cycle in which either reset takes effect
+  wire        request_offered = request_valid & ~core_rst & ~axi_rst;
+  wire        request_taken = request_offered & trn_req_ready;
   wire [3:0]  lane1_preset  = final_round ? best1 : preset;
   wire [3:0]  wanted_preset = status_lane ? lane1_preset : (final_round ? best0 : preset);
   wire        status_match  = status_valid & ack_wait[status_lane] & (status_preset == wanted_preset);
@@ -369,7 +371,7 @@ module bpcs_train_seq (
     end
   end
 
-  assign trn_req_valid   = request_valid;
+  assign trn_req_valid   = request_offered;
   assign trn_req_lane    = request_lane;
   assign trn_req_preset  = request_preset;
   assign hist_collect    = (state == STATE_WINDOW) & ~count_zero;
