@@ -28,3 +28,22 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after global placement"
+
+# the forwarded AXI clock runs at the divided period
+[[timing.clock]]
+name = "axi_clk_out"
+modes = ["func"]
+period_ns = 2.083333
+uncertainty_ns = [0.008, 0.030]
+
+# scan ports, budgeted like the gearbox inputs
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["scan"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]

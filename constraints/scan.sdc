@@ -1,0 +1,57 @@
+# scan clock
+if {![info exists scan_period]} {
+  set scan_period 10000
+}
+create_clock -name scan_clk -period $scan_period [get_ports clk]
+
+# the scan mux passes clk to the axi registers, and the forwarded clock follows it to its port
+create_generated_clock -name axi_clk_out -source [get_ports clk] -master_clock scan_clk -divide_by 1 \
+  [get_ports axi_clk_out]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_128x64 */fakeram7_256x32}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_128x64 */fakeram7_256x32}]
+
+# scan shift: every register on clk, every scan flop takes its scan input
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set scan_arrival [at_mean_arrival scan_clk]
+
+# chains
+set_input_delay -min 0 {*}$scan_arrival [get_ports scan_in[*]]
+set_input_delay -max [expr {0.40 * $scan_period}] {*}$scan_arrival [get_ports scan_in[*]]
+set_output_delay -min 0 {*}$scan_arrival [get_ports scan_out[*]]
+set_output_delay -max [expr {0.40 * $scan_period}] {*}$scan_arrival [get_ports scan_out[*]]
+
+# functional ports, which toggle but are not observed while shifting
+set functional_inputs [get_ports {gb_* dec_* trn_req_ready trn_sts_* s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*]
+  s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set functional_outputs [get_ports {cw_* trn_req_valid trn_req_lane trn_req_preset[*] s_axi_awready s_axi_wready
+  s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay -min 0 {*}$scan_arrival $functional_inputs
+set_input_delay -max [expr {0.40 * $scan_period}] {*}$scan_arrival $functional_inputs
+set_output_delay -min 0 {*}$scan_arrival $functional_outputs
+set_output_delay -max [expr {0.40 * $scan_period}] {*}$scan_arrival $functional_outputs
+
+# forwarded clock port
+# the port is the source of axi_clk_out and carries no data, so this delay only marks the port as constrained
+set_output_delay 0 -clock scan_clk [get_ports axi_clk_out]
+
+# resets
+# rst_n and axi_rst_n are asynchronous at the pins and enter two-register synchronizers, so the path to the
+# first stage is bounded to one core period and has no hold check; the input delay only clocks the start
+set_input_delay 0 -clock scan_clk [get_ports {rst_n axi_rst_n}]
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] 1041.667
+# hold at an asynchronous input is left to the synchronizer's second stage
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1,0 +1,98 @@
+FLOW_DIR ?= build/flow
+FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
+ASAP7_USE_VT ?= LVT
+FLOW_THREADS = 4
+SYNTH_CORES = 4
+
+# the platform overwrites DONT_USE_CELLS, so it is given on make's command line; DFFHQx4 has no scan twin
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+FLOW_ABS = $(abspath $(FLOW_DIR))
+FLOW_ENV = PROJECT_ROOT=$(CURDIR) FLOW_DIR=$(FLOW_ABS) ASAP7_USE_VT="$(ASAP7_USE_VT)" \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DONT_USE_CELLS="$(FLOW_DONT_USE)"
+OPENROAD_RUN = $(FLOW_ENV) openroad -exit -no_init -threads $(FLOW_THREADS)
+ORFS_RESULTS = $(FLOW_ABS)/orfs/results/asap7/batam_pcs/base
+ORFS_REPORTS = $(FLOW_ABS)/orfs/reports/asap7/batam_pcs/base
+
+# a stage runs only when its database is older than an input and the inputs' content hash differs
+# $(1) output, $(2) input files, $(3) command
+define flow_stage
+	@mkdir -p $(dir $(1))
+	@hash=$$( { cat $(2); echo "$(ASAP7_USE_VT) $(FLOW_DONT_USE)"; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(1) ] && [ "$$hash" = "$$(cat $(1).sha256 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, kept"; touch $(1); \
+	else \
+	  rm -f $(1).sha256; \
+	  start=$$(date +%s); \
+	  $(3) && echo $$hash > $(1).sha256 && echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+FLOW_TCL_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc
+
+FLOW_PLACED_ODB = $(FLOW_DIR)/scan/scan.odb
+
+.PHONY: synth floorplan pdn tap place scan flow-placed check-synth check-floorplan check-floorplan-bad flow-images
+
+synth: $(FLOW_DIR)/synth/1_synth.v
+
+$(FLOW_DIR)/synth/1_synth.v: $(FLOW_RTL) flow/config.mk
+	$(call flow_stage,$@,$^,\
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    PROJECT_ROOT=$(CURDIR) WORK_HOME=$(FLOW_ABS)/orfs NUM_CORES=$(SYNTH_CORES) \
+	    VERILOG_FILES="$(abspath $(FLOW_RTL))" ASAP7_USE_VT="$(ASAP7_USE_VT)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    $(ORFS_RESULTS)/1_2_yosys.v \
+	  && cp $(ORFS_RESULTS)/1_2_yosys.v $@ \
+	  && cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_DIR)/synth/synth_stat.txt)
+
+floorplan: $(FLOW_DIR)/floorplan/floorplan.odb
+
+$(FLOW_DIR)/floorplan/floorplan.odb: $(FLOW_DIR)/synth/1_synth.v flow/floorplan.tcl $(FLOW_TCL_COMMON)
+	$(call flow_stage,$@,$^,$(OPENROAD_RUN) -log $(FLOW_DIR)/floorplan/floorplan.log flow/floorplan.tcl)
+
+pdn: $(FLOW_DIR)/pdn/pdn.odb
+
+$(FLOW_DIR)/pdn/pdn.odb: $(FLOW_DIR)/floorplan/floorplan.odb flow/pdn.tcl $(FLOW_TCL_COMMON)
+	$(call flow_stage,$@,$^,$(OPENROAD_RUN) -log $(FLOW_DIR)/pdn/pdn.log flow/pdn.tcl)
+
+tap: $(FLOW_DIR)/tap/tap.odb
+
+$(FLOW_DIR)/tap/tap.odb: $(FLOW_DIR)/pdn/pdn.odb flow/tap.tcl $(FLOW_TCL_COMMON)
+	$(call flow_stage,$@,$^,$(OPENROAD_RUN) -log $(FLOW_DIR)/tap/tap.log flow/tap.tcl)
+
+place: $(FLOW_DIR)/place/place.odb
+
+$(FLOW_DIR)/place/place.odb: $(FLOW_DIR)/tap/tap.odb flow/place.tcl $(FLOW_TCL_COMMON)
+	$(call flow_stage,$@,$^,$(OPENROAD_RUN) -log $(FLOW_DIR)/place/place.log flow/place.tcl)
+
+scan: $(FLOW_DIR)/scan/scan.odb
+
+$(FLOW_DIR)/scan/scan.odb: $(FLOW_DIR)/place/place.odb flow/scan.tcl flow/scan_mode.tcl constraints/scan.sdc \
+  $(FLOW_TCL_COMMON)
+	$(call flow_stage,$@,$^,$(OPENROAD_RUN) -log $(FLOW_DIR)/scan/scan.log flow/scan.tcl \
+	  && $(OPENROAD_RUN) -log $(FLOW_DIR)/scan/scan_mode.log flow/scan_mode.tcl)
+
+# cell count against the plan and the SLVT share of the synthesized netlist
+check-synth: $(FLOW_DIR)/synth/1_synth.v
+	python3 scripts/cell_count.py $<
+	python3 scripts/slvt_share.py $<
+
+# floorplan and scan targets on the placed database
+check-floorplan: $(FLOW_PLACED_ODB)
+	$(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# the same check must fail on settings that miss every target
+check-floorplan-bad: $(FLOW_PLACED_ODB)
+	@if FLOW_SETTINGS=$(CURDIR)/tests/cases/floorplan_settings_wrong.tcl $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	  > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed on tests/cases/floorplan_settings_wrong.tcl"; exit 1; \
+	else \
+	  grep -c FAIL $(FLOW_DIR)/check_floorplan_bad.log | sed 's/^/check_floorplan on bad settings: failures /'; \
+	fi
+
+# layout, density and congestion pictures of the placed database
+flow-images: $(FLOW_DIR)/scan/scan.odb
+	$(FLOW_ENV) xvfb-run -a openroad -gui -no_init -threads $(FLOW_THREADS) -log $(FLOW_DIR)/images.log flow/images.tcl \
+	  < /dev/null
+
+flow-placed: synth floorplan pdn tap place scan

@@ -1,0 +1,20 @@
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+read_stage tap
+read_constraints $project/constraints/func.sdc
+check_constraints
+
+set_rc
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density
+
+# slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# placed timing at the slow corner
+estimate_parasitics -placement
+write_timing_report $flow_dir/place/timing.rpt
+write_db $flow_dir/place/place.odb

@@ -1,0 +1,116 @@
+set platform $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+set project $::env(PROJECT_ROOT)
+source $project/flow/settings.tcl
+
+proc read_technology {} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $::env(ASAP7_USE_VT) {
+    set tag [string map {VT {}} $vt]
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram7_128x64.lef
+  read_lef $platform/lef/fakeram7_256x32.lef
+}
+
+# slow corner; the cells come first so that the session works in ps and fF
+proc read_libraries {} {
+  global platform
+  foreach vt $::env(ASAP7_USE_VT) {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*] 0]
+    }
+  }
+  read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+  read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+}
+
+proc read_stage {stage} {
+  global flow_dir
+  read_technology
+  read_libraries
+  read_db $flow_dir/$stage/$stage.odb
+}
+
+# a warning while reading constraints, such as a name that matches nothing, stops the flow
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "$sdc: $message"
+  }
+  if {[regexp {\[WARNING [^\n]*} $log warning]} {
+    error "$sdc: $warning"
+  }
+}
+
+# unconstrained endpoints, unclocked registers, missing port delays and loops stop the flow
+proc check_constraints {} {
+  utl::teeStringBegin
+  set clean [check_setup -verbose]
+  set log [utl::teeStringEnd]
+  if {!$clean} {
+    error "check_setup: [string trim $log]"
+  }
+}
+
+proc set_rc {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+# every supply pin on a net, and each grid whole
+proc check_supplies {} {
+  global_connect
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins unconnected"
+  }
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}
+
+# instances whose master matches the pattern, in dictionary order of their names
+proc masters_matching {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set ordered {}
+  foreach entry [lsort -dictionary -index 0 $found] {
+    lappend ordered [lindex $entry 1]
+  }
+  return $ordered
+}
+
+proc microns {dbu} {
+  expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc write_timing_report {file} {
+  report_worst_slack -max > $file
+  report_tns >> $file
+  report_worst_slack -min >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout >> $file
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
+  report_worst_slack -max
+  report_tns
+}
