@@ -51,7 +51,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=skew",
+      "+test=latency",
+      "+test=valid_patterns",
+      "+test=missed_marker",
+      "+test=histogram",
+      "+test=marker_errors",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=symbol_slip",
+      "+test=training",
+      "+test=training_drain",
+      "+test=prbs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -115,7 +115,7 @@ module bpcs_axil_regs (
   wire bvalid_next  = (bvalid_q & ~b_done) | write_go;
 
   always @(posedge axi_clk) begin
-    if (axi_rst) begin
+    if (axi_rst | axi_rst_lead) begin
       awready_q    <= 1'b0;
       wready_q     <= 1'b0;
       aw_held      <= 1'b0;
@@ -313,7 +313,7 @@ module bpcs_axil_regs (
   end
 
   always @(posedge axi_clk) begin
-    if (axi_rst) begin
+    if (axi_rst | axi_rst_lead) begin
       arready_q   <= 1'b0;
       ar_held     <= 1'b0;
       read_failed <= 1'b0;

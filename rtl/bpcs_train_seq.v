@@ -149,6 +149,10 @@ module bpcs_train_seq (
       swap_pulse     <= 1'b0;
       clear_pulse    <= 1'b0;
       if (core_rst) begin
+        best0        <= 4'd0;
+        best1        <= 4'd0;
+        score0       <= 32'hFFFF_FFFF;
+        score1       <= 32'hFFFF_FFFF;
         done         <= 1'b0;
         final_missed <= 1'b0;
       end

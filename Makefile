@@ -1,0 +1,61 @@
+# batam_pcs: simulation, flow and sign-off entry points
+
+SHELL := /bin/bash
+.ONESHELL:
+.DELETE_ON_ERROR:
+
+CONFIG := signoff/batam_pcs.toml
+BUILD := build
+JOBS ?= 4
+VERILATOR ?= verilator
+RTL := $(sort $(wildcard rtl/*.v))
+MODELS := $(sort $(wildcard tb/models/*.v))
+BENCH := tb/batam_pcs_tb.sv
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+PERIOD_NS := 1.041667
+
+.PHONY: all test lint bench bench4 cases model signoff-function early check-floorplan signoff clean
+
+all: test
+
+include flow/flow.mk
+
+# own bench builds; the searcher count is the top's parameter default, so the smaller build compiles a copy of the top
+$(BUILD)/bench/s%/batam_pcs.v: rtl/batam_pcs.v
+	mkdir -p $(@D)
+	sed 's/parameter NUM_SEARCHERS = [0-9]*/parameter NUM_SEARCHERS = $*/' $< > $@
+	grep -q 'parameter NUM_SEARCHERS = $*' $@
+
+$(BUILD)/bench/s%/Vbatam_pcs_tb: $(BUILD)/bench/s%/batam_pcs.v $(RTL) $(MODELS) $(BENCH)
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module batam_pcs_tb -Mdir $(@D) -o Vbatam_pcs_tb \
+	  $(BENCH) $< $(filter-out rtl/batam_pcs.v,$(RTL)) $(MODELS) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+lint:
+	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY --top-module batam_pcs $(RTL) $(MODELS)
+
+SEARCHERS := $(shell sed -n 's/.*parameter NUM_SEARCHERS = \([0-9]*\).*/\1/p' rtl/batam_pcs.v)
+
+bench: $(BUILD)/bench/s$(SEARCHERS)/Vbatam_pcs_tb
+	python3 scripts/run_bench.py --binary $< --period-ns $(PERIOD_NS) $(BENCH_RUNS)
+
+# the smallest accepted searcher count locks within four marker periods
+bench4: $(BUILD)/bench/s4/Vbatam_pcs_tb
+	python3 scripts/run_bench.py --binary $< --period-ns $(PERIOD_NS) --extra +searchers=4 $(BENCH_RUNS)
+
+cases:
+	python3 model/gen_cases.py
+
+model:
+	$(MAKE) -C formal/murphi all
+
+signoff-function:
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/function
+
+early: $(FLOW_PLACED_ODB)
+	signoff run $(CONFIG) -j $(JOBS) --early $(FLOW_PLACED_ODB) --out $(BUILD)/signoff/early
+
+test: bench4 signoff-function flow-placed early check-floorplan
+
+clean:
+	rm -rf $(BUILD)/bench $(BUILD)/signoff

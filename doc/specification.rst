@@ -1,0 +1,870 @@
+=======================
+Batam-PCS specification
+=======================
+
+Batam-PCS is the receive side of one 200GBASE-R port, placed between the SerDes
+gearbox and the RS(544,514) decoder. It takes two 128-bit PMA lane words per
+cycle, recovers the eight 32-bit PCS lanes, finds the alignment marker of each
+lane at any bit offset, removes the skew between lanes in SRAM, restores lane
+order and passes two codeword streams of 128 bits each to the decoder. A
+statistics unit counts PRBS13 errors in training frames and bins the decoder's
+corrected-symbol reports into per-lane histograms, and a training sequencer
+uses those histograms to choose transmitter presets. Registers are reached
+over AXI4-Lite.
+
+The block is one flat level, ``batam_pcs``, in ASAP7. It is built for 960 MHz
+and brought to 1.0 GHz by timing ECO. It has about 50,000 cells and ten SRAMs.
+Its ports and registers are specified in *Batam-PCS interface*.
+
+
+Rates
+=====
+
+The line carries 212.5 Gb/s, which is 26.5625 Gb/s or 830.1 million 32-bit
+words per second on each PCS lane. The gearbox therefore fills 86.5% of cycles
+at 960 MHz and 83.0% at 1.0 GHz. Every unit accepts one word per lane in every
+cycle, so ``gb_valid`` may be high in every cycle for any length of time and may
+follow any pattern.
+
+The bench reports two figures, which the sign-off limits hold to their goals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - figure
+     - definition
+     - goal
+   * - ``throughput_pct``
+     - lane words out per lane per cycle, in percent and rounded down, over at
+       least 2,000 locked cycles with ``gb_valid`` high
+     - at least 100
+   * - ``release_latency_cycles``
+     - cycles from cycle 0 of the release latency budget to the first aligned
+       word on ``cw_``
+     - at most 12
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 48 12
+
+   * - unit
+     - module
+     - function
+     - planned cells
+   * - input register
+     - ``bpcs_gb_in``
+     - registers both gearbox words and ``gb_valid`` next to the west pins
+     - 300
+   * - demux
+     - ``bpcs_demux``
+     - splits the two PMA words into eight virtual lanes, wiring only
+     - 0
+   * - lock searcher
+     - ``bpcs_am_search``
+     - compares the common marker at all 32 bit offsets of one virtual lane
+     - 3,000 each
+   * - lock control
+     - ``bpcs_lock_ctrl``
+     - assigns searchers, holds each lane's offset, boundary, PCS lane number
+       and lock state
+     - 1,500
+   * - lane aligner
+     - ``bpcs_lane_align``
+     - shifts the delayed lane data by the committed offset and checks every
+       later marker
+     - 500 each
+   * - deskew
+     - ``bpcs_deskew``
+     - writes each aligned lane into its memory from its marker and releases all
+       lanes together
+     - 600 each
+   * - deskew memory
+     - ``bpcs_sram_2p128x64``
+     - two-port FIFO around one ``fakeram7_128x64``
+     - 400 each
+   * - crossbar
+     - ``bpcs_xbar``
+     - puts PCS lane n on output position n
+     - 2,500
+   * - output stage
+     - ``bpcs_cw_out``
+     - de-interleaves 10-bit symbols into codeword streams A and B
+     - 3,000
+   * - PRBS13 checkers
+     - ``bpcs_prbs13_chk``
+     - one per PMA lane, counting bit errors in training frames
+     - 400 each
+   * - histogram unit
+     - ``bpcs_fec_hist``
+     - bins decoder reports into the collecting 256x32 SRAM
+     - 1,500
+   * - histogram memory
+     - ``bpcs_sram_sp256x32``
+     - wrapper around one ``fakeram7_256x32``
+     - 50 each
+   * - training sequencer
+     - ``bpcs_train_seq``
+     - runs preset trials, scores them and requests the best preset
+     - 2,000
+   * - registers
+     - ``bpcs_axil_regs``
+     - AXI4-Lite slave and register file
+     - 3,000
+   * - clocks and resets
+     - ``bpcs_clk_div``, ``bpcs_rst_sync``, ``bpcs_clock_gate``
+     - clock divider, reset synchronizers and clock-gate wrapper
+     - 100
+
+The cell counts are the planned figures, and synthesis gives the real
+counts. The number of lock searchers is the parameter ``NUM_SEARCHERS`` (4 to
+8, default 8). It is set after the first synthesis to the value that brings
+the block nearest 50,000 cells.
+
+
+Data path
+=========
+
+Input register and demux
+------------------------
+
+``bpcs_gb_in`` registers both gearbox words and ``gb_valid``. Its valid output
+is held low while the core reset is asserted. The 256-bit register is not
+duplicated, and each of its bits drives about ten loads.
+
+Bit 0 of every word is the earliest bit. The demux sends bit i of PMA lane p to
+bit i/4 (rounded down) of virtual lane 4p + (i mod 4), which undoes the PMA bit
+multiplexing. A virtual lane carries one PCS lane, but which one is known only
+from its marker.
+
+Alignment marker
+----------------
+
+Each PCS lane carries a 120-bit marker once per marker period. Its bytes, in
+order, are CM0, CM1, CM2, UP0, CM3, CM4, CM5, UP1, UM0, UM1, UM2, UP2, UM3, UM4
+and UM5, each sent least significant bit first (IEEE 802.3, clause 119). The
+common bytes CM0 to CM5 are 0x9A, 0x4A, 0x26, 0x65, 0xB5 and 0xD9 in every
+lane. UM3 to UM5 are the complements of UM0 to UM2, and the UP bytes are never
+checked.
+
+.. table:: Lane bytes of the marker
+
+   =========  ====  ====  ====
+   PCS lane   UM0   UM1   UM2
+   =========  ====  ====  ====
+   0          0x01  0x71  0xF3
+   1          0x5A  0xDE  0x7E
+   2          0x3E  0xF3  0x56
+   3          0x86  0x80  0xD0
+   4          0x2A  0x51  0xF2
+   5          0x12  0x4F  0xD1
+   6          0x42  0x9C  0xA1
+   7          0xD6  0x76  0x5B
+   =========  ====  ====  ====
+
+In the aligned stream the marker starts at bit 0 of a word. Aligned word 0 is
+{UP0, CM2, CM1, CM0} with CM0 in bits 7:0, word 1 is {UP1, CM5, CM4, CM3}, word
+2 is {UP2, UM2, UM1, UM0} and word 3 holds UM3 to UM5 in its low 24 bits.
+
+Two matches are used throughout:
+
+- A common-marker match needs at least five of the six CM bytes to be equal.
+- A lane-number match for PCS lane n needs at least five of the six UM bytes to
+  equal those of lane n. The number is valid when exactly one lane matches. The
+  table above allows at most one.
+
+The one byte of tolerance keeps a marker hit by a single bit error from costing
+a marker period. At the FEC input's bit error rate of 2.4e-4 a 48-bit common
+marker is hit 1.2% of the time.
+
+The marker period is the register AM_PERIOD, in lane words. Its reset value of
+87,040 words is 2,048 codeword pairs of 42.5 words each, and a period lasts
+104.9 us. It must be a multiple of 85 (two codeword pairs) for the codeword
+starts to stay aligned. It must also be at least 2 x (250 + 1) = 502 words, so
+at least 510. Every marker group carries the same checked bytes, so with a
+period P a lane with a skew s of P - 250 or more could be released against the
+neighbouring group of another lane. Short periods used in simulation must meet
+the same minimum.
+
+Lock searcher
+-------------
+
+Each searcher takes one virtual lane through an 8:1 select whose output is
+registered. It keeps the last three words {w[t], w[t-1], w[t-2]} as a 96-bit
+window with w[t-2] in bits 31:0. Offset k (0 to 31) means that the marker's last
+common bit (CM5 bit 7, marker bit 55) is window bit 64 + k, so the marker
+starts at window bit 9 + k. Every marker is thus seen in the cycle in which its
+last common bit arrives.
+
+For each of the 32 offsets the six byte compares and the five-of-six rule are
+evaluated, and the 32-bit match vector is registered. In the next cycle the
+lowest matching offset is chosen and the lane's offset and boundary (the word
+count to the next expected marker) are committed. This
+commit is the only one-cycle loop of the design. It holds the match vector, the
+priority select and the lock state, and the compare stages before it hold data
+alone.
+
+Lock control
+------------
+
+In each cycle the lowest-numbered free searcher is given the lowest-numbered
+unlocked virtual lane that no searcher holds. One searcher is given a lane per
+cycle, so after a reset searcher s starts s cycles after searcher 0. A searcher
+whose lane has just locked counts as free in that cycle. When the searcher
+commits, the lane number is read from the UM bytes of the same marker. An
+invalid number drops the commit and the search goes on. After a commit the
+searcher stays with the lane for one marker period. If a common-marker match is
+found at the expected word and its UM bytes give the same valid number, the
+lane is locked and the searcher is released. Otherwise, after a missed marker
+or a near match at a wrong place, the same searcher searches the same lane
+again.
+
+A searcher's clock is gated whenever it is not searching, which includes the
+marker period after a commit. When it starts again it refills its window, and a
+match in its first cycle is ignored. A commit that is dropped for an invalid lane
+number, as after a near match in the data, therefore stops the search of that
+lane for about ten words, and a marker that passes in that time is not seen.
+
+With eight searchers every lane locks within 2 x AM_PERIOD + 20 lane words of
+the search start, and with four within 4 x AM_PERIOD + 20 lane words. The 20
+words cover a marker that passes just as the search starts, the refill of the
+window and the pipeline. Each missed marker, and each near match that hides a
+marker as above, can add one marker period. The search starts when
+the core reset ends, at relock and when lock_enable rises.
+
+A locked lane loses lock after LOSS_THRESHOLD consecutive missed markers (see
+*Lane aligner*). A good marker clears the run. A lost lane returns to search.
+The relock pulse and lock_enable at 0 drop the lock of every lane.
+
+``lanes_ready`` is high when all eight lanes are locked and their eight lane
+numbers are valid and distinct. Deskew works only while ``lanes_ready`` is
+high.
+
+Lane aligner
+------------
+
+The aligner's copy of the lane data is delayed by the compare depth, so the
+first word it shifts by a new offset is the marker word itself and nothing is
+replayed. After lock it checks every marker at its expected word. A marker is
+good when it has a common-marker match and its UM bytes give the lane number
+held for that lane, both with one byte of tolerance. Anything else counts as a
+missed marker, including an invalid number and a valid number that differs from
+the held one. Missed markers are counted per virtual lane.
+
+The lane-number check at every marker covers a symbol slip. A one-bit slip on a
+PMA lane moves each of its virtual lanes onto a neighbouring PCS lane, and
+because the four PCS lanes of one PMA lane have no skew between them, the moved
+markers still pass the common-marker check at their expected words. Without the
+check, lock would hold with stale lane numbers and the crossbar would put every
+codeword out of order. With it, the slipped lanes miss their markers, lose lock
+after LOSS_THRESHOLD markers and relock with their new numbers.
+
+Toward deskew the aligner gives, per virtual lane, the aligned word, a marker
+flag for the word and a hit flag one cycle ahead of it. The hit flag is set
+when a locked lane's common bytes match at the expected word.
+
+Deskew and its memory
+---------------------
+
+Each lane has its own ``bpcs_sram_2p128x64``. The kit has no two-port memory,
+so the wrapper places one single-port ``fakeram7_128x64`` behind a two-port
+FIFO interface with one word in and one word out per cycle. It packs two
+consecutive words of its lane into each 64-bit entry, the older in the low
+half, so the SRAM holds 256 words. At full rate a lane needs one write and one
+read every two cycles, which fills the port exactly. Two write pairs and two
+read pairs are held in flops. With one read pair the prefetch runs empty at
+100% ``gb_valid`` whatever the port order.
+
+The port is granted cycle by cycle. The read is granted when the SRAM holds an
+entry and the prefetch has room for a whole pair, counting a pair already being
+read. Otherwise the write is granted when a whole write pair waits and the SRAM
+has room. The read-first order is not needed for correctness, because a
+write-first order loses no word either, but it is kept. While the SRAM holds no
+entry, words pass straight from the write pairs to the prefetch, oldest first
+and as many as fit, so a lane with a skew of zero to a few words never waits
+for the memory. A pair that arrives from the SRAM in the same cycle enters the
+prefetch ahead of them. The SRAM read data lands in the read pair registers,
+which keeps the SRAM clock-to-output time out of the crossbar's 8:1 select.
+
+Deskew arms when ``lanes_ready`` rises. Each lane starts writing at its next
+marker that sets its hit flag, and a lane that is not writing restarts at each
+such marker until release. The fill of a lane is the number of words written
+since its marker, the marker word included. The skew limit is 250 words
+(301 ns), so a lane may hold up to 251 words while it waits for the latest
+marker of its group. The six remaining words of the 256 cover the pairs in
+assembly and the grant order.
+
+All eight lanes are released together in the cycle in which the last lane's
+marker word is written while every other lane is writing. The release is decided
+from the hit flag one cycle earlier. The marker words of the other lanes already
+wait in their read prefetch, and that of the latest lane passes straight into
+its own, so the release costs no cycle. The first lockstep read is in the next
+cycle with ``gb_valid`` high, and every later read is in a cycle with
+``gb_valid`` high, so every memory stays filled to its lane's skew. At release
+each lane's fill less one is reported as its skew, the latest lane having 0.
+
+A lane whose next word would make its fill 252 stops writing, discards its
+words and waits for its next marker. In that cycle it sets its sticky overflow
+flag if every lane has had a marker since deskew armed and some lane has had
+none within the last 2 x 250 + 1 words, which means that lane has not reached
+the current group. The first group after ``lanes_ready`` rises, which can be
+incomplete, is therefore dropped without a flag. A skew beyond the limit sets
+the flag of every lane that is more than the limit from another lane, at both
+ends of the skew. A marker that the aligner misses before release holds its
+lane back in the same way, so the lanes that then pass the limit set their
+flags too. An overflow flag thus records either a skew beyond the limit or a
+group lost to a missed marker, which MISS_COUNT tells apart. Lanes that lock in
+different marker periods align on a later common group. With every skew within
+the limit and no missed marker, release comes by the second marker group after
+``lanes_ready`` rises.
+
+When ``lanes_ready`` falls, deskew reads no further word and clears the SRAM
+pointers, the pair registers and any read in flight in the same cycle. Its
+release ends one cycle later, and it waits to be armed again. A restart of a
+lane clears the same state for that lane. The overflow flags stay until
+count_clear. ``cw_aligned`` falls after the words already read have left.
+
+Crossbar and output stage
+-------------------------
+
+The crossbar puts the virtual lane that carries PCS lane n on position n, from
+the lane numbers held by lock control.
+
+Codewords A and B are interleaved in 10-bit symbols, A on the even PCS lanes
+and B on the odd. Counting J from the marker, symbol J of stream A is bits
+10·(J div 4) to 10·(J div 4) + 9 of PCS lane 2·(J mod 4), and symbol J of
+stream B is the same bits of lane 2·(J mod 4) + 1. Output word c of a stream
+holds stream bits 128·c to 128·c + 127, bit 0 earliest. A symbol can straddle
+two lane words, so the stage keeps one word of look-ahead.
+
+Word 0 starts at the marker, which begins a codeword pair and is passed to the
+decoder. A codeword is 5,440 bits or 42.5 output words, so codeword k starts in
+word 42.5·k rounded down, at bit 0 for even k and at bit 64 for odd k (words 0,
+42, 85, 127 and so on). ``cw_start`` flags each such word and
+``cw_start_half`` gives the half. One output word leaves for each aligned
+input word, so ``cw_valid`` follows ``gb_valid`` after release.
+
+Release latency budget
+----------------------
+
+Aligned data must reach ``cw_`` within 12 cycles of cycle 0, the cycle in which
+the last common-marker bit of the latest lane is on ``gb_``. The marker words of
+the other lanes already wait in their read prefetch, so the release costs no
+cycle of its own. The first output word also needs the second aligned word of
+each lane as look-ahead. The table gives the stages with ``gb_valid`` high in
+cycles 0 to 2.
+
+.. table:: Release latency budget
+
+   ============  ======================================================
+   end of cycle  register stage
+   ============  ======================================================
+   0             input register (the demux is wiring)
+   1             aligner's lane word, searcher's select and window
+   2             aligner's window, searcher's match vector
+   3             hit flag of the latest lane's marker at its expected
+                 word (in a search, the commit of offset and boundary)
+   4             latest lane's aligned marker word, release decision
+   5             latest lane's marker word in its read prefetch,
+                 release
+   6             crossbar, word 0 of every lane, read with the latest
+                 lane's second aligned word
+   7             output stage holds word 0, crossbar holds word 1
+   8             output registers, word 0 on ``cw_`` in cycle 9
+   9 to 12       spare, not used
+   ============  ======================================================
+
+Reads follow ``gb_valid``, so word 0 is on ``cw_`` in cycle 9 + g, where g is
+the number of cycles without ``gb_valid`` before the second cycle with
+``gb_valid`` after cycle 0. The limit of 12 cycles therefore holds while g is
+at most 3.
+
+
+Statistics and training
+=======================
+
+PRBS13 checkers
+---------------
+
+There is one checker per PMA lane, working on the registered gearbox word
+before the demux, 128 bits per cycle with ``gb_valid`` high, while prbs_enable
+is 1.
+
+During training each PMA lane carries one continuous PRBS13 stream (x^13 +
+x^12 + x^2 + x + 1, so each bit is the XOR of the bits 1, 2, 12 and 13 places
+earlier), bit 0 of each word first. A training frame is TRN_FRAME_LEN words of
+128 bits. Its first 16 bits are replaced by TRN_FRAME_MARKER, bit 0 first,
+while the PRBS13 stream runs on underneath. The reset value 0x7FFE is a zero,
+14 ones and a zero, and PRBS13 has no run of more than 13 ones. Frames follow
+one another without a gap, so the marker stays at one bit offset of the word,
+which may be any of 0 to 127.
+
+The checker compares 16 bits at one offset with TRN_FRAME_MARKER in every word,
+with no tolerance, and moves to the next offset after TRN_FRAME_LEN words
+without a match. It therefore finds the marker within 128 x TRN_FRAME_LEN
+words. A match is confirmed when the marker is found again one frame later,
+after which the checker is in frame sync. Otherwise the search goes on. Three
+missed markers in a row drop frame sync and restart the search.
+
+In frame sync the word in which the marker ends and the word before it are not
+checked, so (TRN_FRAME_LEN - 2) x 128 bits of each frame are checked. The
+checker seeds its PRBS13 generator from bits 115 to 127 of a checked word and
+compares the next checked word with the generated one. With at most 8 bits
+different it is in pattern lock, and otherwise it seeds again. In pattern lock
+the differing bits of every checked word are added to PRBS_ERR0 or PRBS_ERR1,
+and a word with 33 or more errors, whose errors are still counted, ends the
+lock and the checker seeds again. Words compared before pattern lock are not
+counted. PRBS_FRAMES counts the frames whose marker is due while the checker is
+in frame sync and pattern lock.
+
+Histogram unit
+--------------
+
+The decoder sends one report per codeword pair. It holds a 4-bit corrected
+symbol count for each PCS lane, codeword A's counts on the even lanes and B's on
+the odd lanes, and an uncorrectable flag for each codeword. Histogram entry
+{lane, bin} counts the codewords in which PCS lane ``lane`` had ``bin``
+corrected symbols (bins 0 to 15). For an uncorrectable codeword, bin 16 of each
+of the four lanes that carried it is counted in place of the count bin. Entries
+saturate at 0xFFFFFFFF, and bins 17 to 31 stay 0.
+
+Reports are registered at the input and pass through a two-report queue. Each
+report is eight reads, additions and writes on the collecting SRAM, 16 port
+cycles. A pair takes 42.5 cycles at 100% ``gb_valid`` and 49.1 cycles at line
+rate at 960 MHz, and the decoder sends reports at most once in 40 cycles, so the
+port is busy for at most 40% of cycles and a second report never waits behind
+more than one. A report that arrives with the queue full is dropped and
+counted in HIST_DROPS.
+
+Of the two ``fakeram7_256x32`` banks, one collects while the other is idle. The
+idle bank is read by the training sequencer and through the AXI histogram
+window. When both read the idle bank in the same cycle, the sequencer goes
+first and the AXI read waits. A swap waits until the queue and the last
+write-back are done, and the bank that then collects is cleared, one entry per
+cycle. After a core reset both banks are cleared in this way.
+
+Reports are binned only while hist_enable is 1 and no swap or clear waits or
+runs. During a training run they are binned only within a trial's window.
+Outside a run every report is binned, and software reads the histograms by
+swapping the banks with hist_swap.
+
+Training sequencer
+------------------
+
+A training run starts on the train_start pulse while train_enable is 1 and no
+run is busy, and tries presets 0 to TRN_PRESETS - 1. It clears the collecting
+bank and begins with a hold-off of 2 x TRN_TIMEOUT cycles. Each trial has these
+steps:
+
+1. Offer the preset to PMA lane 0, then to PMA lane 1 once lane 0's request
+   has been accepted, and wait for both statuses, which may arrive in either
+   order.
+2. Settle for TRN_SETTLE cycles (at least 256, whatever the register holds),
+   and then until the clear of the collecting bank has ended. Reports are not
+   counted and the link is not watched.
+3. Count a window of TRN_WINDOW binned reports into the collecting bank.
+4. Wait for the last write-back and swap the banks.
+5. Score each PMA lane from the now idle bank.
+
+The score of PMA lane p is the sum of the entries in bins TRN_TAIL_BIN to 16 of
+the four PCS lanes that virtual lanes 4p to 4p + 3 carry. It is summed in 22
+bits, and a sum of 2^22 or more reads as 0xFFFFFFFF. A window holds fewer than
+2^20 reports in a cleared bank, so a lane's sum stays below that. A lower score
+is better, and a tie keeps the earlier preset. After the last trial the
+sequencer requests the best preset of each lane in the same way, and sets done
+when both statuses have arrived or the wait has timed out. There is no retry and
+no hold-off. TRN_RESULT holds the best presets in either case, and its
+final_ack_timeout bit is set when the final wait timed out.
+
+A status matches only a request that has been accepted and has not timed out,
+on the same lane and with the same preset. Anything else is a protocol error,
+including a status for a lane whose request is still offered and any status
+during a hold-off. Statuses that arrive during either reset are ignored and not
+counted.
+
+The acknowledgement wait, from the first offer of a trial's requests until both
+statuses have arrived, and the window are each limited to TRN_TIMEOUT cycles.
+These limits keep a preset that breaks the link, or a partner that never
+answers, from hanging the sequencer. A request still offered when the wait
+times out is withdrawn, with ``trn_req_valid`` falling without a transfer. A
+timeout on either lane, a window timeout, or ``deskew_released`` low in any
+cycle of the window, its first included, fails the trial for both lanes. A
+failed trial scores 0xFFFFFFFF on both lanes and the sequencer goes on with the
+next preset. When every trial fails, preset 0 is kept for both lanes. A failed
+trial swaps no bank and clears the collecting bank, so the idle bank keeps the
+histograms of the last good trial. The window
+counts binned reports only, so with hist_enable at 0 every trial fails.
+
+Every acknowledgement timeout of a trial is followed by a hold-off of 2 x
+TRN_TIMEOUT cycles before the next request. The link partner sends one status
+per accepted request, within 2 x TRN_TIMEOUT cycles of its acceptance or never.
+A request is accepted before its wait times out and before any later run starts,
+so every late status arrives during a hold-off, while no request waits, and is
+never taken as the answer to a new request with the same lane and preset.
+
+Clearing train_enable stops a run at once. The sequencer returns to idle and
+withdraws an offered request. It does not set done, and TRN_RESULT keeps the
+best presets found so far. An AXI reset ends a run in the same way, since
+train_enable returns to 0. A core reset also ends a run, clears done,
+final_ack_timeout, TRN_PROTO_ERRORS and trn_protocol_error, and train_start is
+needed again.
+
+
+Registers
+=========
+
+``bpcs_axil_regs`` is the AXI4-Lite slave. It holds the control registers in
+the AXI domain and reads status directly from the core domain. The two clocks
+are synchronous and are timed as one domain, so no synchronizer sits between
+them. The register map and access rules are given in
+*Batam-PCS interface*, section Registers.
+
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+.. table:: Clocks
+
+   ============  ==========================  ========================  ==================  ======
+   clock         source                      period                    insertion delay     mode
+   ============  ==========================  ========================  ==================  ======
+   ``core_clk``  port ``clk``                1041.667 ps, 1000 ps      at most 350 ps      func
+                                             after the ECO
+   ``axi_clk``   ``clk`` divided by two      2083.333 ps               at most 420 ps      func
+   ``scan_clk``  port ``clk``                10 ns                     none                scan
+   ============  ==========================  ========================  ==================  ======
+
+The skew is at most 80 ps within each domain, and the AXI registers are
+balanced to within 80 ps of the core registers, so core and AXI registers are
+timed as one domain with no crossing. Every path between them has one core
+period, because each ``axi_clk`` edge falls on a ``clk`` edge.
+
+``bpcs_clk_div`` toggles a register on every ``clk`` edge, selects ``clk`` in
+its place when scan_mode is 1, and drives ``axi_clk`` from the buffer
+``u_axi_clk_buf``, on whose output the generated clock is defined. The tree
+builder fails on a clock defined at a register output, which is why the buffer
+is there. ``axi_clk`` also leaves the block on ``axi_clk_out``.
+
+The divider register runs whenever ``clk`` runs. A one-cycle clear pulse, when
+the core reset synchronizer asserts, forces it to 0. Forcing 0 can only
+lengthen one low phase of ``axi_clk`` by one ``clk`` cycle and never shortens a
+high phase, so every core reset leaves ``axi_clk`` in a known phase. The
+four-state simulation needs the power-up order given in *Resets*.
+
+The modes are ``func`` (scan_mode and scan_en at 0) and ``scan`` (both at 1). In
+scan mode every register shifts on ``clk`` at 100 MHz through 16 chains. The
+clock-gate wrapper holds one ``ICGx1_ASAP7_75t_L`` with its test enable on
+scan_en.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are
+asynchronous at the pins and enter through two-register synchronizers, on
+``clk`` and on ``axi_clk``. Behind them every control register is reset
+synchronously in one cycle, because no ASAP7 scan register has an asynchronous
+reset. Data registers carry no reset and are qualified by valid bits that do,
+so the depth of a pipeline does not lengthen its reset. The block reaches the
+same state after a reset of minimum length from any start state. The SRAM
+contents are not reset, but no entry is read before it has been written or
+cleared.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - cleared
+     - kept
+   * - core
+     - lock, searchers, aligners, deskew, output stage, PRBS checkers,
+       histogram unit, training sequencer and every status count. After the
+       reset ends, the histogram unit clears both banks (256 cycles) and counts
+       no report meanwhile. An AXI access owed a response completes with an
+       error.
+     - control registers, the AXI slave, ``axi_clk`` (with at most one
+       low phase stretched by one ``clk`` cycle)
+   * - AXI
+     - control registers to their reset values, the AXI slave's state and any
+       pulse not yet passed to the core. No response is owed for an access in
+       flight. The training run stops because train_enable returns to 0, and
+       reports and statuses are ignored while the reset lasts.
+     - the core, which goes on at once with the reset control values
+       (a changed AM_PERIOD returning to 87,040 makes the lanes lose lock)
+
+The ports that each reset stops, and the first cycle of a reset in which a
+handshake with a registered ready can still complete, are given in *Batam-PCS
+interface*, section Resets.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - reset
+     - minimum low time
+     - why it suffices
+   * - ``rst_n``
+     - 4 cycles of ``clk``
+     - The synchronizer can miss the first edge, so the core reset is asserted
+       for at least three cycles. One cycle clears every control register and
+       sends the divider clear. The clear can stretch one ``axi_clk`` low phase,
+       so ``axi_clk`` edges are at most three ``clk`` cycles apart and every AXI
+       register sees the core reset at least once, which closes the AXI
+       handshakes and turns an access in flight into an error.
+   * - ``axi_rst_n``
+     - 4 cycles of ``axi_clk``
+     - The synchronizer can miss the first edge, so the AXI reset is asserted
+       for at least three ``axi_clk`` cycles. One cycle clears the slave and
+       the register file, and the core sees the AXI reset at every ``clk``
+       edge, so the pulse converters and ``trn_req_valid`` are cleared as well.
+
+At power-up both resets are asserted, ``rst_n`` first or together.
+``axi_clk`` has no known phase until the first divider clear. The core reset
+asserts at most five ``clk`` edges after ``rst_n`` falls (two synchronizer
+and two lead registers, and one edge that the synchronizer can miss), and the
+clear takes effect at the next edge. The four ``axi_clk`` cycles of
+``axi_rst_n`` count from then, so ``axi_rst_n`` is held low for at least 14
+``clk`` cycles after ``rst_n`` falls. The resets may then end in either order.
+
+In silicon the divider runs from power-up in either phase, and both phases are
+timed alike. In a four-state simulation the divider stays unknown until its
+clear, and the edge detector that makes the clear needs a known core reset
+before it. ``rst_n`` must therefore be high on at least five rising edges of
+``clk`` before it is first asserted, which fills the synchronizer and lead
+registers with a known value.
+
+
+Floorplan and clocking
+======================
+
+Floorplan
+---------
+
+The core is a rectangle at 1.3:1 with a starting utilization of 52%, macros
+counted, and the floorplan script derives it from the synthesized area. Data
+flows from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - region
+     - contents
+   * - west third
+     - input registers, demux, searcher pool and aligners, the densest logic,
+       next to the gearbox pins
+   * - centre, east of the middle
+     - two columns of four ``fakeram7_128x64`` facing each other across a
+       channel of about 40 um. The west column is mirrored so that both
+       columns have their M4 pins on the channel. The wrappers, deskew control
+       and crossbar sit in the channel. Write data and the crossbar output
+       cross the macros on M5 to M7, which the macros leave free.
+   * - east
+     - output stage and its registers next to the ``cw_`` pins, with the
+       report inputs. The trial placement sets the exact split.
+   * - north band
+     - registers, training sequencer and histogram logic, with both
+       ``fakeram7_256x32`` along the north edge at the east end, pins toward
+       the logic, near the AXI and training pins
+
+The clock, reset and scan pins are on the south edge. Signals use M1 to M7.
+
+Clock tree
+----------
+
+The core tree uses LVT ``BUFx12`` on M5 wire RC, and the SRAM clock pins join
+the register tree. The divider, the scan select and ``u_axi_clk_buf`` sit next
+to the ``clk`` pin at the root. A divider placed as an ordinary leaf of a
+300 ps tree would put about 500 ps on ``axi_clk``, over its cap.
+
+.. table:: Insertion and skew budget
+
+   ================================================  ===========
+   segment                                           budget
+   ================================================  ===========
+   ``clk`` pin to any core register or SRAM          350 ps
+   ``clk`` pin to the divider                        60 ps
+   divider, scan select and ``u_axi_clk_buf``        120 ps
+   AXI subtree                                       240 ps
+   ``clk`` pin to any AXI register                   420 ps
+   skew within a domain, and AXI to core registers   80 ps
+   ================================================  ===========
+
+The core insertion delay must match that of the gearbox and decoder, which
+exchange data with the block without retiming.
+
+Power
+-----
+
+The grid uses the ASAP7 rails on M1 and M2, straps on M5 and M6 and a strap
+layer above them for the block pins. Each macro is joined at its M4 supply
+pins. Static IR drop is at most 2% per rail at SS, 0.63 V and 100 C, with
+2.5 mW in each 128x64 macro and 1.2 mW in each 256x32 macro.
+
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - quantity
+     - derivation
+     - result
+   * - line load
+     - 26.5625 Gb/s / 32 bits = 830.1 M words/s per lane, over 960 MHz and
+       1.0 GHz
+     - 86.5%, 83.0%
+   * - marker period
+     - 2,048 codeword pairs x 10,880 bits / 8 lanes / 32 bits
+     - 87,040 words
+   * - skew capacity
+     - 128 entries x 2 words = 256 words, limit 250 words x 32 bits /
+       26.5625 Gb/s
+     - 250 words, 301 ns
+   * - deskew port occupancy
+     - one 64-bit write and one 64-bit read per two words, at 100%
+       ``gb_valid``, 86.5% and 83% line load
+     - 100%, 86.5%, 83%
+   * - histogram port load
+     - 8 x (read + write) = 16 cycles per report, one report in at least 40
+       cycles
+     - 40%
+   * - bank clear
+     - 256 entries, one write per cycle, within the settling time
+     - 256 cycles
+   * - core area
+     - (7,000 um2 cells + 3,591 um2 macros) / 0.52 = 20,368 um2 at 1.3:1
+     - 163 x 125 um
+   * - deskew channel
+     - 40 um x 4 x 21.6 um against 1,728 um2 for 20 um
+     - 3,456 um2
+   * - hold buffers at SRAM pins
+     - 73 inputs per 128x64 macro x 5 buffers = 365 per macro, at
+       0.058 um2 (``HB1xp67``), along a 21.6 um pin edge at 50% density
+     - 2,920 in all, a strip about 2 um deep
+   * - SLVT share
+     - about 54,000 instances, 20% at base against the 25% cap
+     - 2,700 swaps
+   * - ECO change limit
+     - 3% of about 54,000 instances
+     - about 1,600
+
+The skew limit of 250 words sits below the 256-word SRAM so that the pairs in
+assembly and a late grant never overwrite unread data. The 40 um channel
+doubles the area of the 20 um channel of the first floorplan, which was 83%
+full before scan replacement and repair. At 20% SLVT the 1.0 GHz ECO has room
+for more Vt swaps than its change limit allows, whereas a base at 24.5% would
+leave about 270. The base design reports its slack at 1000 ps on every routed
+run.
+
+The figures for area, instance counts and hold buffers are planning estimates.
+The SRAM timing (218 ps clock-to-output) rests on the kit's typical-only
+macro model.
+
+
+Protocol models
+===============
+
+The lock and deskew protocol and the training message protocol were checked
+with Murphi models (rumur) before their RTL was written. ``make model`` runs
+both outside CI, and a run fails on any error, an uncovered case or a run time
+over five minutes. The decisions that the models forced are stated in the
+sections above, in particular the minimum marker period, the fill, overflow
+and release rules of deskew, the port grant and bypass of the memory wrapper,
+and the hold-offs, timeouts and status matching of the training sequencer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - model
+     - size
+     - what it checks
+   * - deskew
+     - 2 lanes, 1 searcher, marker period 20 words, skew limit 8 words, 2 SRAM
+       entries of 2 words, 2 write pairs and 2 read pairs, loss threshold 2
+     - With any ``gb_valid`` pattern, missed markers and near matches at any
+       time and any skew up to the period less the limit, in either direction:
+       one searcher per lane, locked lanes on the true boundary, words read in
+       order and in lockstep, both lanes released on the same marker group, no
+       word lost, no overflow within the skew limit without a missed marker,
+       release by the second marker group, and no deadlock
+   * - training
+     - 2 PMA lanes, 3 presets, scores 0, 1 and worst, 2 statuses in flight per
+       lane, up to 2 core resets
+     - With a partner that accepts requests when it likes, answers in order per
+       lane, may lose a request and may answer after the timeout: one request
+       per lane at the partner, no status taken for a request it does not
+       answer, every unexpected status counted, the best preset requested at
+       the end, and that training always finishes
+
+The models leave out the following:
+
+- Deskew: 8 lanes and 4 to 8 searchers, so contention between searchers, the
+  crossbar, the output stage and the lane numbers (``lanes_ready`` is both
+  lanes locked), the pipeline before the aligned word and the one-cycle
+  look-ahead of the hit flag (folded into one cycle), the searcher's compare
+  and window (a commit happens at a marker word, or at a near match on the
+  lane that the searcher holds), a skew that changes during a run, relock,
+  lock_enable, count_clear, the SKEW register, and sizes beyond those above.
+- Training: histograms (scores are abstract), the settling time, bank clear
+  and swap as separate steps, counted timeouts and hold-offs (a timeout may
+  fire at any time while waiting, and a hold-off ends when the partner owes
+  nothing),
+  AXI, count_clear and train_enable, more than 3 presets and more than 2 core
+  resets per run.
+
+Liveness in rumur means that from every reached state a state with the
+property can be reached. The training model limits core resets to two per run,
+so that the property cannot be met only through a reset and a new start.
+
+Each counterexample found with a broken rule became a bench case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - broken rule
+     - bench case
+   * - no hold-off at the start of a run
+     - The partner delays lane 0's status beyond TRN_TIMEOUT, ``rst_n`` is
+       pulsed and training starts again. The old status must not end the new
+       wait and is counted as a protocol error.
+   * - no hold-off after a timeout
+     - The partner holds lane 0's status past TRN_TIMEOUT. The next request on
+       lane 0 must wait for the hold-off, and the late status counts once.
+   * - no hold-off before the final request
+     - The partner answers no trial in time, then answers trial 0 late. The
+       final request waits for the hold-off and the late status is an error.
+   * - ties keep the later preset
+     - Two presets with equal scores, TRN_RESULT holds the earlier.
+   * - the partner copies a status
+     - The partner sends one status twice after a successful trial. The copy
+       counts as a protocol error, and the final request waits for its own
+       status.
+   * - overflow invariant with missed markers
+     - Skew 37, two CM bytes of one marker of one lane corrupted just after
+       ``lanes_ready``. Release comes one group later and OVERFLOW is set.
+   * - marker period below 502
+     - Skew 250 with AM_PERIOD 340 or 425 misaligns the output, and with 510
+       it passes against the model.
+   * - overflow flagged in the first group
+     - Skew 0 with ``lanes_ready`` rising mid-group (the four-searcher build).
+       OVERFLOW stays clear.
+   * - bypass while the SRAM holds data
+     - Skews 37 and 250 at 100% ``gb_valid``, compared with the model.
+   * - bypass while a read is in flight
+     - Skew 5 with ``gb_valid`` 1, 1, 1, 0.
+   * - read granted with room for one word
+     - Skews 3 to 8 at 100%, 86.5% random and 1, 1, 1, 0 ``gb_valid``.
+   * - one read pair
+     - Skew 250 at 100% ``gb_valid`` with ``throughput_pct`` at 100.
