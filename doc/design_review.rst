@@ -1,0 +1,166 @@
+=======================
+Batam-PCS design review
+=======================
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it and recomputing its budgets. Rows R1 to R13
+are the faults found then, and R14 and R15 come from a second review of the
+plan. Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Bench runs are named by their
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A lane with a skew of 0 to 2 words has its read due in the cycle in
+       which its pair is completed and written, so it reads stale data and
+       every codeword pair is corrupted.
+     - high
+     - The memory wrapper is a two-port FIFO with two write pairs and two read
+       pairs in flops, and words pass straight to the read prefetch while the
+       SRAM is empty.
+     - ``+test=skew``, skews 0, 1, 2, 3, 4, 5, 37 and 250 words against the
+       model
+   * - R2
+     - The first latency table came to 13 or 14 cycles, from a demux
+       register, a window that saw offset-0 markers one cycle late, a release
+       stage and the missing look-ahead of the output stage.
+     - high
+     - The demux is wiring, offsets are named by the marker's last common bit,
+       the marker words of the other lanes wait in their read prefetch so the
+       release costs no cycle, and the output keeps one word of look-ahead.
+       Word 0 reaches ``cw_`` in cycle 9 with ``gb_valid`` high after the
+       marker, one cycle later for each valid gap before the second word, and
+       no spare stage is used.
+     - ``+test=latency``, marker offsets 0 and 31, skews 0 and 250, against the
+       limit of 12 cycles
+   * - R3
+     - With ``gb_valid`` repeating 1, 1, 1, 0 the reads fall on odd and even
+       cycles in turn, so a fixed read phase drops or repeats a word on every
+       lane.
+     - high
+     - The SRAM port is granted cycle by cycle, to the read while the prefetch
+       has room, and two read pairs are held.
+     - ``+test=valid_patterns`` at 100%, 86.5% random, 83% and 1, 1, 1, 0, and
+       ``+test=workload`` for the throughput figure
+   * - R4
+     - With four searchers, lanes 0 to 3 commit one or more marker periods
+       before lanes 4 to 7, so deskew overflows on every acquisition and never
+       recovers. Eight searchers fail the same way when a search starts inside
+       the skew window of a marker group.
+     - high
+     - Deskew starts when all lanes are locked, restarts each lane's write at
+       each of its markers and releases when all lanes hold a marker within
+       the skew limit. Overflow is flagged on each lane more than the limit
+       from another lane, and for a group lost to a missed marker.
+     - ``+test=missed_marker``, and the bench built with
+       ``NUM_SEARCHERS = 4``, locking within 2 and 4 marker periods plus
+       20 words
+   * - R5
+     - The report carried eight lane fields per codeword, although codeword A
+       uses only the even lanes, so an uncorrectable A codeword was counted on
+       the odd lanes too and bin 0 of every lane was doubled.
+     - medium
+     - One report per codeword pair, A's counts on the even lanes and B's on
+       the odd, one uncorrectable flag per codeword, at most one report in 40
+       cycles, read-add-write with a two-report queue.
+     - ``+test=histogram``, one impaired lane, checked bin by bin against the
+       model
+   * - R6
+     - A 20 um channel between the SRAM columns (1,728 um2) had to hold about
+       9,000 cells and 2,900 hold buffers. It was 83% full before scan and
+       repair and over 100% after halos.
+     - high
+     - The channel is about 40 um, the columns move east of the middle and the
+       east region narrows.
+     - trial placement density and congestion maps, no region above the
+       flow's density target
+   * - R7
+     - The divider as an ordinary leaf of a 300 ps tree, followed by divider,
+       select and AXI subtree, gives about 500 ps against the 420 ps cap and
+       200 ps between core and AXI registers.
+     - medium
+     - Divider, scan select and clock buffer sit at the root, with 60, 120 and
+       240 ps budgets, and AXI registers within 80 ps of the core registers.
+     - the insertion and skew script, per domain and between domains, on every
+       clock tree run
+   * - R8
+     - A base design at 24.5% SLVT leaves about 270 Vt swaps for the 1.0 GHz
+       ECO before the 25% cap.
+     - medium
+     - The base holds SLVT to 20% and reports its slack at 1000 ps.
+     - the Vt share script and the slack at 1000 ps on every routed run
+   * - R9
+     - The locked periods 1.0417 and 2.0834 ns were above the exact
+       1.041667 and 2.083333 ns. The cell ceiling of 100,000 and the lack of
+       insertion and skew goals were also questioned.
+     - low
+     - The periods are exact. The ceiling stays at twice the estimate because
+       synthesis settings alone move the count by half, and the size check
+       holds the count to the estimate. Insertion and skew stay with the
+       project's script, because the sign-off figures cover registers only and
+       not macro pins.
+     - ``signoff validate`` on the limits, and the size check
+   * - R10
+     - 7,000 um2 of cells and 3,591 um2 of macros in 165 x 127 um give 50.5%,
+       not 52%.
+     - low
+     - The floorplan script derives the core from the synthesized area at 52%
+       and 1.3:1.
+     - the floorplan check in CI
+   * - R11
+     - At the FEC input's 2.4e-4 bit error rate a marker is hit 1.2% of the
+       time, so about 17% of acquisitions lose one of their 16 markers and
+       miss the lock time.
+     - medium
+     - A marker matches with five of its six common bytes, in the searcher and
+       the aligner.
+     - ``+test=marker_errors``, one byte of one marker per lane corrupted and a
+       near-match in the data, with the lock time checked
+   * - R12
+     - An AXI histogram read accepted just before ``rst_n`` falls is cleared in
+       the core, RVALID never rises and the interconnect hangs.
+     - medium
+     - AWREADY, WREADY and ARREADY are registers that fall at the first
+       ``axi_clk`` edge that samples either reset. An access accepted at that
+       edge or before it completes with SLVERR after a core reset and is
+       dropped after an AXI reset.
+     - ``+test=resets``, each reset alone in mid-traffic with an access in
+       flight, and an access in the first cycle after each reset
+   * - R13
+     - A divider reset with the core stops ``axi_clk`` during a core reset
+       alone, and a divider without reset stays unknown in four-state
+       simulation.
+     - medium
+     - A one-cycle clear pulse when the core reset asserts, which can only
+       stretch one low phase. The divider runs through every reset otherwise.
+       A four-state power-up holds ``rst_n`` high for three ``clk`` edges
+       before asserting it, so the clear is known.
+     - ``+test=resets`` at the minimum lengths, alone and together, and the
+       four-state Icarus run
+   * - R14
+     - A symbol slip on a PMA lane moves its virtual lanes onto neighbouring
+       PCS lanes with unchanged marker timing, so the markers pass the common
+       check, lock holds with stale lane numbers and every codeword is out of
+       order.
+     - high
+     - The lane number is checked at every marker with one byte of tolerance,
+       an invalid or changed number counts as a missed marker, and release
+       needs eight valid distinct numbers.
+     - ``+test=symbol_slip``
+   * - R15
+     - A preset that breaks the link stops the reports, or the partner never
+       acknowledges a request, and the training sequencer waits forever.
+     - medium
+     - The acknowledgement wait and the window are limited by TRN_TIMEOUT. A
+       failed trial scores worst on both lanes and the sequencer goes on,
+       after a hold-off of 2 x TRN_TIMEOUT when an acknowledgement timed
+       out.
+     - ``+test=training``
