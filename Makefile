@@ -50,12 +50,12 @@ model:
 	$(MAKE) -C formal/murphi all
 
 signoff-function:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
 early: $(FLOW_PLACED_ODB)
 	signoff run $(CONFIG) -j $(JOBS) --early $(FLOW_PLACED_ODB) --out $(BUILD)/signoff/early
 
-test: bench4 signoff-function flow-placed early check-floorplan
+test: bench4 signoff-function flow-placed check-synth early check-floorplan check-floorplan-bad
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/signoff

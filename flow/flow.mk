@@ -32,7 +32,7 @@ FLOW_TCL_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc
 
 FLOW_PLACED_ODB = $(FLOW_DIR)/scan/scan.odb
 
-.PHONY: synth floorplan pdn tap place scan flow-placed check-synth check-floorplan check-floorplan-bad flow-images
+.PHONY: synth floorplan pdn tap place scan flow-placed check-synth check-floorplan check-floorplan-bad flow-report flow-images
 
 synth: $(FLOW_DIR)/synth/1_synth.v
 
@@ -89,6 +89,13 @@ check-floorplan-bad: $(FLOW_PLACED_ODB)
 	else \
 	  grep -c FAIL $(FLOW_DIR)/check_floorplan_bad.log | sed 's/^/check_floorplan on bad settings: failures /'; \
 	fi
+
+# worst paths of the placed database at the base period and at 1000 ps
+flow-report: $(FLOW_DIR)/scan/scan.odb
+	@mkdir -p $(FLOW_DIR)/report
+	$(OPENROAD_RUN) flow/report.tcl > $(FLOW_DIR)/report/paths.rpt
+	CORE_PERIOD=1000 $(OPENROAD_RUN) flow/report.tcl > $(FLOW_DIR)/report/paths_1000.rpt
+	grep -E '^(worst slack|tns)' $(FLOW_DIR)/report/paths.rpt $(FLOW_DIR)/report/paths_1000.rpt
 
 # layout, density and congestion pictures of the placed database
 flow-images: $(FLOW_DIR)/scan/scan.odb
