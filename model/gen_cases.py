@@ -77,6 +77,32 @@ def check_markers(link, missing=(), near_expected=0):
         assert len(near) == near_expected + len([m for m in missing if m[0] == virtual]), (virtual, near)
 
 
+# one wrong common byte and one wrong lane byte in markers of every lane, both halves of each covered,
+# all within the one byte of tolerance; a separate generator keeps the other cases as they are
+def tolerated_errors(link, seed, taken=()):
+    rng = random.Random(seed)
+    notes = []
+    for virtual in range(model.LANES):
+        lane = link.lane_map[virtual]
+        for positions in (model.CM_POSITIONS, model.UM_POSITIONS):
+            used = {(g, b) for v, g, b in taken if v == virtual and b in positions}
+            busy = {g for g, b in used}
+            halves = [positions[:3], positions[3:]]
+            for g, b in used:
+                halves = [h for h in halves if b not in h] or halves
+            for group in range(link.periods):
+                if group in busy:
+                    continue
+                choices = [b for b in (halves[0] if halves else positions) if b not in {b for g, b in used}]
+                byte = rng.choice(choices or list(positions))
+                used.add((group, byte))
+                halves = [h for h in halves if byte not in h]
+                mask = rng.randrange(1, 256)
+                link.flip_byte(lane, group, byte, mask)
+                notes.append(f"// lane {lane} marker {group} byte {byte} xor {mask:02x}")
+    return notes
+
+
 def write_link(name, link, lock_periods, extra=(), codewords=True, release_periods=2):
     words = link.gearbox_words()
     write(f"{name}_gb.hex", gearbox_lines(words))
@@ -103,14 +129,15 @@ def base_case(rng):
     return link
 
 
-def skew_case(rng, name, skews):
+def skew_case(rng, name, skews, seed):
     skews = list(skews)
     rng.shuffle(skews)
     latest = 256
     link = random_link(rng, PERIOD, 3, [latest - s for s in skews])
     assert link.skews() == skews
+    notes = tolerated_errors(link, seed)
     check_markers(link)
-    write_link(name, link, 2)
+    write_link(name, link, 2, notes)
 
 
 def latency_cases(rng):
@@ -169,6 +196,7 @@ def marker_error_case(rng):
         mask = rng.randrange(1, 256)
         link.flip_byte(lane, groups[virtual], positions[virtual], mask)
         notes.append(f"// lane {lane} marker {groups[virtual]} byte {positions[virtual]} xor {mask:02x}")
+    notes += tolerated_errors(link, 1193, [(v, groups[v], positions[v]) for v in range(model.LANES)])
 
     # four of six common bytes, followed by a valid lane number
     for virtual in range(model.LANES):
@@ -357,8 +385,8 @@ def main():
     os.makedirs(OUT, exist_ok=True)
     rng = random.Random(2024)
     base = base_case(rng)
-    skew_case(rng, "skew", (0, 1, 2, 3, 4, 5, 37, 250))
-    skew_case(rng, "patterns", (0, 3, 4, 5, 6, 7, 8, 250))
+    skew_case(rng, "skew", (0, 1, 2, 3, 4, 5, 37, 250), 1191)
+    skew_case(rng, "patterns", (0, 3, 4, 5, 6, 7, 8, 250), 1192)
     latency_cases(rng)
     missed_case(rng)
     overflow_case(rng)
