@@ -2,8 +2,8 @@
 Batam-PCS design review
 =======================
 
-The plan was reviewed against the requirements before design work started, by
-working concrete cases through it and recomputing its budgets. Rows R1 to R13
+The plan was reviewed against the requirements by working concrete cases
+through it and recomputing its budgets. Rows R1 to R13
 are the faults found then, and R14 and R15 come from a second review of the
 plan. Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by their

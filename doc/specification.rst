@@ -775,8 +775,7 @@ Protocol models
 ===============
 
 The lock and deskew protocol and the training message protocol were checked
-with Murphi models (rumur) before their RTL was written. ``make model`` runs
-both outside CI, and a run fails on any error, an uncovered case or a run time
+with Murphi models (rumur). ``make model`` runs both outside CI, and a run fails on any error, an uncovered case or a run time
 over five minutes. The decisions that the models forced are stated in the
 sections above, in particular the minimum marker period, the fill, overflow
 and release rules of deskew, the port grant and bypass of the memory wrapper,
