@@ -50,80 +50,101 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 48 12
+   :widths: 16 20 40 12 12
 
    * - unit
      - module
      - function
      - planned cells
+     - synthesized
    * - input register
      - ``bpcs_gb_in``
      - registers both gearbox words and ``gb_valid`` next to the west pins
      - 300
+     - 516
    * - demux
      - ``bpcs_demux``
      - splits the two PMA words into eight virtual lanes, wiring only
      - 0
+     - 256 (buffers)
    * - lock searcher
      - ``bpcs_am_search``
      - compares the common marker at all 32 bit offsets of one virtual lane
      - 3,000 each
+     - 1,311 each
    * - lock control
      - ``bpcs_lock_ctrl``
      - assigns searchers, holds each lane's offset, boundary, PCS lane number
        and lock state
      - 1,500
+     - 929
    * - lane aligner
      - ``bpcs_lane_align``
      - shifts the delayed lane data by the committed offset and checks every
        later marker
      - 500 each
+     - 2,496 each
    * - deskew
      - ``bpcs_deskew``
      - writes each aligned lane into its memory from its marker and releases all
        lanes together
      - 600 each
+     - 165 each
    * - deskew memory
      - ``bpcs_sram_2p128x64``
      - two-port FIFO around one ``fakeram7_128x64``
      - 400 each
+     - 985 each
    * - crossbar
      - ``bpcs_xbar``
      - puts PCS lane n on output position n
      - 2,500
+     - 2,944
    * - output stage
      - ``bpcs_cw_out``
      - de-interleaves 10-bit symbols into codeword streams A and B
      - 3,000
+     - 1,807
    * - PRBS13 checkers
      - ``bpcs_prbs13_chk``
      - one per PMA lane, counting bit errors in training frames
      - 400 each
+     - 2,421 each
    * - histogram unit
      - ``bpcs_fec_hist``
      - bins decoder reports into the collecting 256x32 SRAM
      - 1,500
+     - 1,464
    * - histogram memory
      - ``bpcs_sram_sp256x32``
      - wrapper around one ``fakeram7_256x32``
      - 50 each
+     - 1 each (the SRAM)
    * - training sequencer
      - ``bpcs_train_seq``
      - runs preset trials, scores them and requests the best preset
      - 2,000
+     - 1,648
    * - registers
      - ``bpcs_axil_regs``
      - AXI4-Lite slave and register file
      - 3,000
+     - 1,830
    * - clocks and resets
      - ``bpcs_clk_div``, ``bpcs_rst_sync``, ``bpcs_clock_gate``
      - clock divider, reset synchronizers and clock-gate wrapper
      - 100
+     - 23
 
-The cell counts are the planned figures, and synthesis gives the real
-counts. The number of lock searchers is the parameter ``NUM_SEARCHERS`` (4 to
-8, default 8). It is set after the first synthesis to the value that brings
-the block nearest 50,000 cells.
+The synthesized counts come from a hierarchical synthesis of the block at six
+searchers with the flow's settings, buffers included. They add to 53,379
+cells. The flat synthesis that the flow uses merges and buffers across module
+edges and gives 49,823 cells. The number of lock searchers is the parameter
+``NUM_SEARCHERS`` (4 to 8). Trial synthesis of the flat block gave 52,898
+cells with eight searchers, 51,434 with seven, 49,952 with six and 48,253 with
+five, so the default is six, the count nearest the planned 50,000. The lane
+aligners and PRBS13 checkers came out larger than planned and the searchers
+smaller.
 
 
 Data path
