@@ -20,14 +20,14 @@ all: test
 
 include flow/flow.mk
 
-# own bench builds; the searcher count is the top's parameter default, so the smaller build compiles a copy of the top
+# own bench builds at -O0, since one large function of the bench takes about twenty minutes to compile at -O1; the searcher count is the top's parameter default, so the smaller build compiles a copy of the top
 $(BUILD)/bench/s%/batam_pcs.v: rtl/batam_pcs.v
 	mkdir -p $(@D)
 	sed 's/parameter NUM_SEARCHERS = [0-9]*/parameter NUM_SEARCHERS = $*/' $< > $@
 	grep -q 'parameter NUM_SEARCHERS = $*' $@
 
 $(BUILD)/bench/s%/Vbatam_pcs_tb: $(BUILD)/bench/s%/batam_pcs.v $(RTL) $(MODELS) $(BENCH)
-	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" --output-split-cfuncs 1000 \
 	  --top-module batam_pcs_tb -Mdir $(@D) -o Vbatam_pcs_tb \
 	  $(BENCH) $< $(filter-out rtl/batam_pcs.v,$(RTL)) $(MODELS) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 

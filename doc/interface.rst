@@ -10,7 +10,8 @@ specification*.
 Ports
 =====
 
-All outputs except ``axi_clk_out`` and ``scan_out`` are driven from registers.
+All outputs except ``axi_clk_out`` and ``scan_out`` are driven from registers,
+``trn_req_valid`` through one gate that holds it low in reset.
 Bit 0 of every data word is the earliest bit.
 
 .. list-table::
