@@ -74,7 +74,8 @@ def check_markers(link, missing=(), near_expected=0):
         expected = sorted(link.marker_start(virtual, g) % link.bits for g in range(link.periods)
                           if (virtual, g) not in missing)
         assert sorted(found) == expected, (virtual, found, expected)
-        assert len(near) == near_expected + len([m for m in missing if m[0] == virtual]), (virtual, near)
+        near_count = near_expected[virtual] if isinstance(near_expected, list) else near_expected
+        assert len(near) == near_count + len([m for m in missing if m[0] == virtual]), (virtual, near)
 
 
 # one wrong common byte and one wrong lane byte in markers of every lane, both halves of each covered,
@@ -186,8 +187,51 @@ def overflow_case(rng):
     write_link("overflow", link, 2, [f"overflow_lane {virtual}"], codewords=False)
 
 
+# near matches at a virtual-lane bit offset: three right common bytes (low or high half) or four,
+# each followed by the lane's own valid lane number
+def put_near_match(link, rng, virtual, start, kind):
+    lane = link.lane_map[virtual]
+    if kind == "low":
+        wrong = [3, 4, 5]
+    elif kind == "high":
+        wrong = [0, 1, 2]
+    else:
+        wrong = rng.sample(range(6), 2)
+    near = model.marker_bytes(lane)
+    for i, p in enumerate(model.CM_POSITIONS):
+        near[p] = model.CM[i] ^ (rng.randrange(1, 256) if i in wrong else 0)
+    link.put_bytes(lane, (start - link.delays[virtual]) % link.bits, near)
+
+
+def near_matches(link, rng):
+    counts = []
+    for virtual in range(model.LANES):
+        count = 0
+
+        # before the first marker, three right bytes at every offset in both halves
+        kinds = [(k, kind) for k in range(32) for kind in ("low", "high")]
+        rng.shuffle(kinds)
+        first = 8 * model.WORD
+        slot = (link.delays[virtual] - 128 - first) // len(kinds)
+        assert slot >= 160
+        for index, (k, kind) in enumerate(kinds):
+            base = first + index * slot
+            put_near_match(link, rng, virtual, base + (k - model.CM_LAST_BIT - base) % 32, kind)
+
+        # between the later markers, four right bytes and three right bytes at random offsets
+        for group in range(1, link.periods):
+            base = link.marker_start(virtual, group - 1) + 8 * model.WORD
+            slot = (link.marker_start(virtual, group) - 128 - base) // 12
+            for index in range(12):
+                kind = ("four", "low", "high")[index % 3]
+                put_near_match(link, rng, virtual, base + index * slot + rng.randrange(slot - 128), kind)
+                count += kind == "four"
+        counts.append(count)
+    return counts
+
+
 def marker_error_case(rng):
-    link = random_link(rng, PERIOD, 3, [rng.randrange(8, 31) for _ in range(model.LANES)])
+    link = random_link(rng, PERIOD, 3, [rng.randrange(400, 441) for _ in range(model.LANES)])
     groups = [0, 1, 0, 1, 2, 0, 1, 2]
     positions = [0, 1, 2, 4, 5, 6, 8, 13]
     notes = []
@@ -197,18 +241,8 @@ def marker_error_case(rng):
         link.flip_byte(lane, groups[virtual], positions[virtual], mask)
         notes.append(f"// lane {lane} marker {groups[virtual]} byte {positions[virtual]} xor {mask:02x}")
     notes += tolerated_errors(link, 1193, [(v, groups[v], positions[v]) for v in range(model.LANES)])
-
-    # four of six common bytes, followed by a valid lane number
-    for virtual in range(model.LANES):
-        lane = link.lane_map[virtual]
-        for place in (link.bits - link.delays[virtual] + 40, 150 * 32 + 7, (2 * PERIOD + 200) * 32 + 19):
-            wrong = rng.sample(range(6), 2)
-            cm = [c ^ (0xFF if i in wrong else 0) for i, c in enumerate(model.CM)]
-            near = model.marker_bytes((lane + 3) % model.LANES)
-            for i, p in enumerate(model.CM_POSITIONS):
-                near[p] = cm[i]
-            link.put_bytes(lane, place + rng.randrange(8), near)
-    check_markers(link, near_expected=3)
+    near = near_matches(link, rng)
+    check_markers(link, near_expected=near)
     write_link("marker_errors", link, 2, notes)
 
 

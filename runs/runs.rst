@@ -50,3 +50,5 @@ last stage, without the 3,591.5 um2 of SRAMs.
      - not run
      - 6,951.5
      - r03_placement.rst
+
+The bench and its mutants have their own record, v01_bench.rst.
