@@ -4,7 +4,7 @@ Batam-PCS is the receive side of one 200GBASE-R port: it takes two 128-bit PAM4 
 
 <img src="runs/r03/layout_small.png" alt="placed layout of batam_pcs" width="480">
 
-The design is placed, not routed, and is not signed off. The table gives the figures of run r03 at commit d960915 (placement) and of the bench at commit d960915.
+The design is placed, not routed, and is not signed off. The table gives the figures of run r03 (placement, RTL of commit d960915, unchanged since) and of the bench at commit 32f71f5.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -26,7 +26,7 @@ The design is placed, not routed, and is not signed off. The table gives the fig
 
 ## What is closed and open
 
-Closed: the specification and interface (doc/), the Murphi models of training and of lock, deskew and release, the reference model and case generator, the RTL of every unit at full size, the self-checking bench with twelve runs, the constraints of both modes, the flow through global placement with scan, and the project's checks of the floorplan, cell count and SLVT share.
+Closed: the specification and interface (doc/), the Murphi models of training and of lock, deskew and release, the reference model and case generator, the RTL of every unit at full size, the self-checking bench with twelve runs (all pass at six and at four searchers; the default mutant draw catches 29 of 30 and 19 of 20 in control logic, runs/v01_bench.rst), the constraints of both modes, the flow through global placement with scan, and the project's checks of the floorplan, cell count and SLVT share.
 
 Open: clock tree, routing, GDS and the whole sign-off run; hold repair; insertion delay, skew and IR drop; the 1.0 GHz ECO. signoff/pending lists each open sign-off item with its figure. Lock time is two (or four) marker periods plus the search start and pipeline of about 20 lane words, which the specification states. The PRBS13 checkers came out at about 2,000 cells each against 400 planned and the lane aligners at about 2,150 against 500; the searchers at about 1,200 against 3,000 balance them.
 
