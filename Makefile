@@ -14,7 +14,8 @@ BENCH := tb/batam_pcs_tb.sv
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 PERIOD_NS := 1.041667
 
-.PHONY: all test lint bench bench4 cases model signoff-function early check-floorplan signoff clean
+.PHONY: all test lint bench bench4 cases model signoff-function early check-floorplan signoff signoff-run clean \
+  scan-shift scan-shift-bad four-state four-state-netlist four-state-bad
 
 all: test
 
@@ -54,6 +55,53 @@ signoff-function:
 
 early: $(FLOW_PLACED_ODB)
 	signoff run $(CONFIG) -j $(JOBS) --early $(FLOW_PLACED_ODB) --out $(BUILD)/signoff/early
+
+# own checks on the final netlist
+SIMS := $(BUILD)/sims
+SIM_NETLIST ?= $(FLOW_DIR)/final/final.v
+
+scan-shift: $(SIM_NETLIST)
+	python3 scripts/scan_shift.py $< --out $(SIMS)/scan_shift
+
+# the chain check must fail on a broken chain and on a wrong chain length
+scan-shift-bad: $(SIM_NETLIST)
+	mkdir -p $(SIMS)
+	sed 's/scan_out_gate_5 (\.A([^)]*)/scan_out_gate_5 (.A(scan_in[5])/' $< > $(SIMS)/broken_chain_netlist.v
+	if python3 scripts/scan_shift.py $(SIMS)/broken_chain_netlist.v --out $(SIMS)/scan_shift_broken \
+	  > $(SIMS)/scan_shift_broken.log 2>&1; then echo "scan_shift passed on a broken chain"; exit 1; fi
+	grep 'SCAN SHIFT FAIL chain 5 after scan_in\[5\]' $(SIMS)/scan_shift_broken.log
+	if python3 scripts/scan_shift.py $< --length-error 1 --out $(SIMS)/scan_shift_length \
+	  > $(SIMS)/scan_shift_length.log 2>&1; then echo "scan_shift passed with lengths one too long"; exit 1; fi
+	grep -m 1 'SCAN SHIFT FAIL chain .* cycle' $(SIMS)/scan_shift_length.log
+
+four-state:
+	python3 scripts/four_state.py --out $(SIMS)/four_state_rtl
+
+four-state-netlist: $(SIM_NETLIST)
+	python3 scripts/four_state.py --netlist $< --out $(SIMS)/four_state_netlist
+
+# the four-state check must fail without a reset
+four-state-bad:
+	mkdir -p $(SIMS)
+	if python3 scripts/four_state.py --skip-reset --out $(SIMS)/four_state_skip_reset \
+	  > $(SIMS)/four_state_skip_reset.log 2>&1; then echo "four_state passed without a reset"; exit 1; fi
+	grep 'FOUR STATE FAIL axi_clk_out is x' $(SIMS)/four_state_skip_reset.log
+
+# the whole sign-off run on the routed design, then the project's own checks; every check runs, and any
+# failure fails the target
+SIGNOFF_CHECKS := signoff-run scan-shift scan-shift-bad four-state four-state-netlist four-state-bad \
+  check-synth
+
+signoff-run:
+	signoff run $(CONFIG) -j $(JOBS)
+
+signoff: flow-routed
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 test: bench4 signoff-function flow-placed check-synth early check-floorplan check-floorplan-bad
 

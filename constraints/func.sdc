@@ -12,8 +12,11 @@ create_generated_clock -name axi_clk -source [get_ports clk] -master_clock core_
 set axi_period [expr {2 * $core_period}]
 
 # forwarded axi clock, a generated clock on its port so that its edges count from that pin
-create_generated_clock -name axi_clk_out -source [get_pins u_clk_div/u_axi_clk_buf/Y] -master_clock axi_clk \
-  -divide_by 1 [get_ports axi_clk_out]
+# it is created once the tree is built, since the tree builder refuses a second clock on the axi_clk net
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_generated_clock -name axi_clk_out -source [get_pins u_clk_div/u_axi_clk_buf/Y] -master_clock axi_clk \
+    -divide_by 1 [get_ports axi_clk_out]
+}
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -36,11 +36,13 @@ the block. ``clk`` must run during both.
 
 1. At power-up assert both resets, ``rst_n`` first or together.
 2. Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``axi_rst_n`` for at
-   least 12 ``clk`` cycles after ``rst_n`` falls.
-3. Release them in either order. The block accepts nothing until both have
-   ended.
+   least 14 ``clk`` cycles after ``rst_n`` falls.
+3. Release ``rst_n`` together with ``axi_rst_n`` or after it, so that the
+   control registers hold their reset values before the core leaves reset.
+   Later resets of one domain alone may end in any order. The block accepts
+   nothing until both have ended.
 
-In a four-state chip simulation ``rst_n`` must also be high on at least three
+In a four-state chip simulation ``rst_n`` must also be high on at least five
 rising edges of ``clk`` before it is first asserted, so that the divider clear
 is known.
 

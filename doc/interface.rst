@@ -519,7 +519,10 @@ written.
      - [31:0] idle-bank entry e = {lane[2:0], bin[4:0]}, e from 0 to 255
 
 After a core reset STATUS reads 0x08000000 until the bank clear has ended,
-about 256 cycles, and 0 then. HIST reads 0 once that clear has ended.
+about 256 cycles, and 0 then, apart from searching. With lock_enable at its
+reset value the searchers take the lowest lanes as the core reset ends, so
+searching reads one bit per searcher from then on while no lane locks
+(0x003F0000 with six searchers). HIST reads 0 once that clear has ended.
 A core reset and train_start set both best presets (TRN_RESULT[7:0]) to 0 and
 both scores to 0xFFFFFFFF, and after each trial they hold the best found so
 far.

@@ -652,7 +652,10 @@ asserts at most five ``clk`` edges after ``rst_n`` falls (two synchronizer
 and two lead registers, and one edge that the synchronizer can miss), and the
 clear takes effect at the next edge. The four ``axi_clk`` cycles of
 ``axi_rst_n`` count from then, so ``axi_rst_n`` is held low for at least 14
-``clk`` cycles after ``rst_n`` falls. The resets may then end in either order.
+``clk`` cycles after ``rst_n`` falls. ``rst_n`` must end together with
+``axi_rst_n`` or after it. Until the AXI reset has acted, the control
+registers hold power-up values, and a core that left reset earlier would act on
+them (a relock or a bank swap, for example) and not reach its reset state.
 
 In silicon the divider runs from power-up in either phase, and both phases are
 timed alike. In a four-state simulation the divider stays unknown until its

@@ -1,16 +1,19 @@
 FLOW_DIR ?= build/flow
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 ASAP7_USE_VT ?= LVT
+CLOCK_VT ?= SLVT
 FLOW_THREADS = 4
+ROUTE_THREADS = 8
 SYNTH_CORES = 4
 
 # the platform overwrites DONT_USE_CELLS, so it is given on make's command line; DFFHQx4 has no scan twin
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 FLOW_ABS = $(abspath $(FLOW_DIR))
-FLOW_ENV = PROJECT_ROOT=$(CURDIR) FLOW_DIR=$(FLOW_ABS) ASAP7_USE_VT="$(ASAP7_USE_VT)" \
+FLOW_ENV = PROJECT_ROOT=$(CURDIR) FLOW_DIR=$(FLOW_ABS) ASAP7_USE_VT="$(ASAP7_USE_VT)" CLOCK_VT=$(CLOCK_VT) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DONT_USE_CELLS="$(FLOW_DONT_USE)"
 OPENROAD_RUN = $(FLOW_ENV) openroad -exit -no_init -threads $(FLOW_THREADS)
+OPENROAD_ROUTE = $(FLOW_ENV) openroad -exit -no_init -threads $(ROUTE_THREADS)
 ORFS_RESULTS = $(FLOW_ABS)/orfs/results/asap7/batam_pcs/base
 ORFS_REPORTS = $(FLOW_ABS)/orfs/reports/asap7/batam_pcs/base
 
@@ -18,7 +21,7 @@ ORFS_REPORTS = $(FLOW_ABS)/orfs/reports/asap7/batam_pcs/base
 # $(1) output, $(2) input files, $(3) command
 define flow_stage
 	@mkdir -p $(dir $(1))
-	@hash=$$( { cat $(2); echo "$(ASAP7_USE_VT) $(FLOW_DONT_USE)"; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(2); echo "$(ASAP7_USE_VT) $(CLOCK_VT) $(FLOW_DONT_USE)"; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(1) ] && [ "$$hash" = "$$(cat $(1).sha256 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, kept"; touch $(1); \
 	else \
@@ -32,7 +35,7 @@ FLOW_TCL_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc
 
 FLOW_PLACED_ODB = $(FLOW_DIR)/scan/scan.odb
 
-.PHONY: synth floorplan pdn tap place scan flow-placed check-synth check-floorplan check-floorplan-bad flow-report flow-images
+.PHONY: synth floorplan pdn tap place scan cts scan_order hold global_route detail_route eco final flow-routed flow-placed check-synth check-floorplan check-floorplan-bad flow-report flow-images
 
 synth: $(FLOW_DIR)/synth/1_synth.v
 
@@ -67,10 +70,58 @@ $(FLOW_DIR)/place/place.odb: $(FLOW_DIR)/tap/tap.odb flow/place.tcl $(FLOW_TCL_C
 
 scan: $(FLOW_DIR)/scan/scan.odb
 
-$(FLOW_DIR)/scan/scan.odb: $(FLOW_DIR)/place/place.odb flow/scan.tcl flow/scan_mode.tcl constraints/scan.sdc \
+$(FLOW_DIR)/scan/scan.odb: $(FLOW_DIR)/place/place.odb flow/scan.tcl flow/scan_chains.tcl flow/scan_mode.tcl constraints/scan.sdc \
   $(FLOW_TCL_COMMON)
 	$(call flow_stage,$@,$^,$(OPENROAD_RUN) -log $(FLOW_DIR)/scan/scan.log flow/scan.tcl \
 	  && $(OPENROAD_RUN) -log $(FLOW_DIR)/scan/scan_mode.log flow/scan_mode.tcl)
+
+cts: $(FLOW_DIR)/cts/cts.odb
+
+$(FLOW_DIR)/cts/cts.odb: $(FLOW_DIR)/scan/scan.odb flow/cts.tcl flow/clock_tree.tcl $(FLOW_TCL_COMMON)
+	$(call flow_stage,$@,$^,$(OPENROAD_RUN) -log $(FLOW_DIR)/cts/cts.log flow/cts.tcl)
+
+# chains again by clock leaf
+scan_order: $(FLOW_DIR)/scan_order/scan_order.odb
+
+$(FLOW_DIR)/scan_order/scan_order.odb: $(FLOW_DIR)/cts/cts.odb flow/scan_order.tcl flow/scan_chains.tcl \
+  flow/clock_tree.tcl $(FLOW_TCL_COMMON)
+	$(call flow_stage,$@,$^,$(OPENROAD_RUN) -log $(FLOW_DIR)/scan_order/scan_order.log flow/scan_order.tcl)
+
+# hold at both corners, in functional and in scan mode
+hold: $(FLOW_DIR)/hold/hold.odb
+
+$(FLOW_DIR)/hold/hold.odb: $(FLOW_DIR)/scan_order/scan_order.odb flow/hold.tcl constraints/scan.sdc $(FLOW_TCL_COMMON)
+	$(call flow_stage,$@,$^,\
+	  FLOW_MODE=func FLOW_INPUT=$(FLOW_ABS)/scan_order/scan_order.odb FLOW_OUTPUT=$(FLOW_ABS)/hold/hold_func.odb \
+	    $(OPENROAD_RUN) -log $(FLOW_DIR)/hold/hold_func.log flow/hold.tcl \
+	  && FLOW_MODE=scan FLOW_INPUT=$(FLOW_ABS)/hold/hold_func.odb FLOW_OUTPUT=$(FLOW_ABS)/hold/hold.odb \
+	    $(OPENROAD_RUN) -log $(FLOW_DIR)/hold/hold_scan.log flow/hold.tcl)
+
+global_route: $(FLOW_DIR)/global_route/global_route.odb
+
+$(FLOW_DIR)/global_route/global_route.odb: $(FLOW_DIR)/hold/hold.odb flow/global_route.tcl $(FLOW_TCL_COMMON)
+	$(call flow_stage,$@,$^,$(OPENROAD_RUN) -log $(FLOW_DIR)/global_route/global_route.log flow/global_route.tcl)
+
+detail_route: $(FLOW_DIR)/detail_route/detail_route.odb
+
+$(FLOW_DIR)/detail_route/detail_route.odb: $(FLOW_DIR)/global_route/global_route.odb flow/detail_route.tcl \
+  $(FLOW_TCL_COMMON)
+	$(call flow_stage,$@,$^,$(OPENROAD_ROUTE) -log $(FLOW_DIR)/detail_route/detail_route.log flow/detail_route.tcl)
+
+# timing repair on the routed database, with extracted parasitics
+eco: $(FLOW_DIR)/eco/eco.odb
+
+$(FLOW_DIR)/eco/eco.odb: $(FLOW_DIR)/detail_route/detail_route.odb flow/eco.tcl $(FLOW_TCL_COMMON)
+	$(call flow_stage,$@,$^,$(OPENROAD_ROUTE) -log $(FLOW_DIR)/eco/eco.log flow/eco.tcl)
+
+final: $(FLOW_DIR)/final/final.odb
+
+$(FLOW_DIR)/final/final.odb: $(FLOW_DIR)/eco/eco.odb flow/final.tcl $(FLOW_TCL_COMMON)
+	$(call flow_stage,$@,$^,$(OPENROAD_RUN) -log $(FLOW_DIR)/final/final.log flow/final.tcl)
+
+$(FLOW_DIR)/final/final.def $(FLOW_DIR)/final/final.v: $(FLOW_DIR)/final/final.odb
+
+flow-routed: flow-placed cts scan_order hold global_route detail_route eco final
 
 # cell count against the plan and the SLVT share of the synthesized netlist
 check-synth: $(FLOW_DIR)/synth/1_synth.v

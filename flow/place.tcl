@@ -5,7 +5,7 @@ check_constraints
 
 set_rc
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
-set_dont_use $::env(DONT_USE_CELLS)
+set_flow_dont_use
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density

@@ -25,3 +25,6 @@ set place_density 0.60
 
 # scan
 set scan_chains 16
+
+# routing
+set routing_adjustment 0.25

@@ -3,10 +3,16 @@ set flow_dir $::env(FLOW_DIR)
 set project $::env(PROJECT_ROOT)
 source $project/flow/settings.tcl
 
+# the clock tree's buffers and gates come in their own threshold voltage
+set library_vts $::env(ASAP7_USE_VT)
+if {[info exists ::env(CLOCK_VT)] && $::env(CLOCK_VT) ni $library_vts} {
+  lappend library_vts $::env(CLOCK_VT)
+}
+
 proc read_technology {} {
-  global platform
+  global platform library_vts
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt $::env(ASAP7_USE_VT) {
+  foreach vt $library_vts {
     set tag [string map {VT {}} $vt]
     read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
   }
@@ -14,16 +20,39 @@ proc read_technology {} {
   read_lef $platform/lef/fakeram7_256x32.lef
 }
 
-# slow corner; the cells come first so that the session works in ps and fF
+# one corner a session (SS unless FLOW_CORNER says FF), since a second corner in the same session mixes the
+# generated clock's latencies; the cells come first so that the session works in ps and fF
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corner $::env(FLOW_CORNER)
+} else {
+  set corner SS
+}
+
 proc read_libraries {} {
-  global platform
-  foreach vt $::env(ASAP7_USE_VT) {
+  global platform corner library_vts
+  foreach vt $library_vts {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*] 0]
+      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*] 0]
     }
   }
   read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
   read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+}
+
+# slow and fast together, for hold repair that keeps setup at the slow corner in view
+proc read_libraries_both {} {
+  global platform library_vts
+  define_corners SS FF
+  foreach library_corner {SS FF} {
+    foreach vt $library_vts {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        set file [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_2*] 0]
+        read_liberty -corner $library_corner $file
+      }
+    }
+    read_liberty -corner $library_corner $platform/lib/NLDM/fakeram7_128x64.lib
+    read_liberty -corner $library_corner $platform/lib/NLDM/fakeram7_256x32.lib
+  }
 }
 
 proc read_stage {stage} {
@@ -53,6 +82,18 @@ proc check_constraints {} {
   set log [utl::teeStringEnd]
   if {!$clean} {
     error "check_setup: [string trim $log]"
+  }
+}
+
+# the clock threshold voltage is kept for the tree's own cells
+proc set_flow_dont_use {} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  if {[info exists ::env(CLOCK_VT)]} {
+    set tag [string map {VT {}} $::env(CLOCK_VT)]
+    set cells [get_lib_cells -quiet *_ASAP7_75t_$tag]
+    if {[llength $cells]} {
+      set_dont_use $cells
+    }
   }
 }
 

@@ -143,6 +143,8 @@ module bpcs_train_seq (
       state          <= STATE_IDLE;
       final_round    <= 1'b0;
       request_valid  <= 1'b0;
+      request_lane   <= 1'b0;
+      request_preset <= 4'd0;
       ack_wait       <= 2'b00;
       read_active    <= 1'b0;
       timer_out      <= 1'b1;

@@ -256,6 +256,14 @@ foreach bterm [$block getBTerms] {
 verdict $sides_ok "every pin on its interface's side"
 
 # scan chains
+# the AND that holds scan_out low outside scan mode passes the chain on its A input
+proc is_scan_out_gate {iterm} {
+  set inst [$iterm getInst]
+  set mode [[[$inst getBlock] findBTerm scan_mode] getNet]
+  expr {[string match AND2* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"
+    && [[$inst findITerm B] getNet] eq $mode}
+}
+
 proc loads_behind {net} {
   set found {}
   set nets [list $net]
@@ -273,7 +281,7 @@ proc loads_behind {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master]} {
           lappend found [list [[$iterm getMTerm] getName] $iterm]
-        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        } elseif {[string match BUF* $master] || [string match INV* $master] || [is_scan_out_gate $iterm]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]

@@ -47,3 +47,27 @@ name = "*"
 modes = ["scan"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# interface choices that leave port bits unread or constant
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "registers are word addressed, so address bits 1:0 are not decoded, and no writable field lies above bit 23"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the only responses are OKAY and SLVERR, so bit 0 of each response is always 0"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_rst_sync.chain"]
+reason = "asynchronous core reset pin into a two-register synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_rst_sync.chain"]
+reason = "asynchronous axi reset pin into a two-register synchronizer on axi_clk"

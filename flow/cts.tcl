@@ -1,0 +1,176 @@
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+source $project/flow/clock_tree.tcl
+read_stage scan
+set block [ord::get_db_block]
+set db [ord::get_db]
+set vt_tag [string map {VT {}} [lindex $::env(ASAP7_USE_VT) 0]]
+set clock_tag [string map {VT {}} $::env(CLOCK_VT)]
+set clock_buffer BUFx12_ASAP7_75t_$clock_tag
+if {[$db findMaster $clock_buffer] eq "NULL"} {
+  read_lef -library $platform/lef/asap7sc7p5t_28_${clock_tag}_1x_220121a.lef
+}
+read_constraints $project/constraints/func.sdc
+set_rc
+set_flow_dont_use
+unset_dont_use [get_lib_cells $clock_buffer]
+
+# the platform estimates clock wires as M2 and M3; the tree is routed on M5 and above
+set_wire_rc -clock -layer M5
+
+# clock gates in the clock threshold voltage, like the buffers; at the slow corner this takes about 40 ps off
+# the insertion delay, which the low threshold voltage alone would leave just under its limit
+foreach inst [masters_matching ICGx1_ASAP7_75t_*] {
+  replace_cell [plain_name $inst] ICGx1_ASAP7_75t_$clock_tag
+}
+
+# clock pins kept off the tree builder
+# the builder would put the memories on a tree of their own, clocked well before their registers, so they
+# join the register tree once it is built
+set memory_pins {}
+foreach inst [concat [masters_matching $deskew_memory] [masters_matching $histogram_memory]] {
+  lappend memory_pins [$inst findITerm clk]
+}
+
+# the divider register and the scan mux's clock input are tapped from the core tree after it is built, at
+# the depth that brings the axi registers level with the core registers
+set divider [instances_matching u_clk_div/div_q*]
+set divider_buffer [instances_matching u_clk_div/u_axi_clk_buf]
+set scan_mux [[driver_iterm [[$divider_buffer findITerm A] getNet]] getInst]
+set clock_net [[$block findBTerm clk] getNet]
+set root_pins {}
+set divider_path [list $divider $scan_mux $divider_buffer]
+foreach iterm [concat [$divider getITerms] [$scan_mux getITerms]] {
+  set net [$iterm getNet]
+  if {$net eq $clock_net} {
+    lappend root_pins $iterm
+  } elseif {[$iterm getInst] eq $scan_mux && [$iterm isInputSignal] && $net ne "NULL"} {
+    set driver [cell_driving $net]
+    if {$driver ne "" && $driver ne $divider} {
+      lappend divider_path $driver
+    }
+  }
+}
+if {[llength $root_pins] != 2} {
+  error "expected the divider clock pin and one scan mux input on clk, found [llength $root_pins]"
+}
+foreach iterm [concat $memory_pins $root_pins] {
+  $iterm disconnect
+}
+
+# the divider path is part of the axi clock's insertion delay, so its cells come in the clock threshold
+# voltage, with a stronger select and buffer
+foreach inst $divider_path {
+  set master [[$inst getMaster] getName]
+  set master [string map [list AO21x1 AO21x2 BUFx4 BUFx12 _ASAP7_75t_$vt_tag _ASAP7_75t_$clock_tag] $master]
+  replace_cell [plain_name $inst] $master
+}
+
+# tree
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
+set_dont_use [get_lib_cells $clock_buffer]
+
+# memories one level above the registers, on the buffer that feeds the nearest register leaf: the macros
+# hold their inputs 50 ps after the clock, and the earlier clock takes most of that hold repair off their
+# inputs while giving the read path into the crossbar the same time more
+set_propagated_clock [all_clocks]
+set core_buffers [tree_buffers $clock_net]
+set leaf_nets {}
+foreach inst $core_buffers {
+  set net [[output_iterm $inst] getNet]
+  if {[drives_registers $net]} {
+    lappend leaf_nets $net
+  }
+}
+foreach iterm $memory_pins {
+  set nearest [nearest_net $leaf_nets [$iterm getBBox]]
+  set parent [[[[driver_iterm $nearest] getInst] findITerm A] getNet]
+  $iterm connect $parent
+  puts "cts: [plain_name [$iterm getInst]]/clk on [$parent getName]"
+}
+
+# the divider path moves to the root of the axi tree, so that its buffer drives a short net; the divider
+# register's own data loads go behind a buffer, so that only the select gate loads its output
+set axi_root [lindex [tree_buffers [[$divider_buffer findITerm Y] getNet]] 0]
+set output_net [[$divider findITerm QN] getNet]
+set data_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_$vt_tag] divider_data_buffer]
+set data_net [odb::dbNet_create $block divider_data]
+foreach iterm [$output_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ni $divider_path} {
+    $iterm disconnect
+    $iterm connect $data_net
+  }
+}
+[$data_buffer findITerm A] connect $output_net
+[$data_buffer findITerm Y] connect $data_net
+lappend divider_path $data_buffer
+foreach inst $divider_path {
+  $inst setLocation {*}[$axi_root getLocation]
+  $inst setPlacementStatus PLACED
+}
+
+# divider tap: the earliest net of the tree gives the delay of the divider path and the axi tree beyond it;
+# of the nets whose arrival comes near making up the difference to the core registers, the one that
+# levels the two means best is kept
+set candidates {}
+foreach inst $core_buffers {
+  set iterm [output_iterm $inst]
+  lappend candidates [list [pin_arrival $iterm] [$iterm getNet]]
+}
+set candidates [lsort -real -index 0 $candidates]
+
+proc tap_divider {net} {
+  global root_pins
+  foreach iterm $root_pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  expr {[mean_clock_arrival axi_clk] - [mean_clock_arrival core_clk]}
+}
+
+set core_latency [mean_clock_arrival core_clk]
+set difference [tap_divider [lindex $candidates 0 1]]
+set wanted [expr {[lindex $candidates 0 0] - $difference}]
+puts [format "cts: core %.1f ps, axi %.1f ps later from the earliest net, tap wanted at %.1f ps" \
+  $core_latency $difference $wanted]
+
+set ranked {}
+foreach candidate $candidates {
+  lappend ranked [list [expr {abs([lindex $candidate 0] - $wanted)}] {*}$candidate]
+}
+set best_tap ""
+foreach entry [lrange [lsort -real -index 0 $ranked] 0 5] {
+  lassign $entry tap_distance tap_arrival tap_net
+  set difference [tap_divider $tap_net]
+  puts [format "cts: tap %s at %.1f ps leaves axi %.1f ps from core" [$tap_net getName] $tap_arrival $difference]
+  if {$best_tap eq "" || abs($difference) < abs($best_difference)} {
+    set best_tap $tap_net
+    set best_difference $difference
+  }
+}
+tap_divider $best_tap
+puts [format "cts: divider tapped on %s; core %.1f ps, axi %.1f ps" [$best_tap getName] \
+  [mean_clock_arrival core_clk] [mean_clock_arrival axi_clk]]
+report_clock_skew
+write_db $flow_dir/cts/tree.odb
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints $project/constraints/func.sdc
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# setup at this corner; hold follows at both corners in a stage of its own
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+
+detailed_placement
+check_placement -verbose
+check_supplies
+check_constraints
+
+estimate_parasitics -placement
+write_timing_report $flow_dir/cts/timing.rpt
+report_clock_skew > $flow_dir/cts/skew.rpt
+write_db $flow_dir/cts/cts.odb

@@ -1,0 +1,30 @@
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+set mode $::env(FLOW_MODE)
+read_technology
+read_libraries_both
+read_db $::env(FLOW_INPUT)
+set ::clock_tree_built 1
+read_constraints $project/constraints/$mode.sdc
+set_rc
+set_wire_rc -clock -layer M5
+set_flow_dont_use
+
+# shift paths are repaired with their functional neighbours, so scan_en is free here; with scan_en held at 1
+# OpenSTA passes no edge through the clock gates and their registers would go unchecked
+unset_case_analysis [get_ports scan_en]
+if {$mode eq "scan"} {
+  set_input_delay -min 0 {*}$scan_arrival [get_ports scan_en]
+  set_input_delay -max [expr {0.40 * $scan_period}] {*}$scan_arrival [get_ports scan_en]
+}
+
+# hold at both corners; setup slack at the slow corner limits where buffers may go
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -setup_margin 0
+detailed_placement
+check_placement -verbose
+check_supplies
+
+estimate_parasitics -placement
+report_worst_slack -min
+report_worst_slack -max
+write_db $::env(FLOW_OUTPUT)
