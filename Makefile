@@ -51,7 +51,7 @@ model:
 	$(MAKE) -C formal/murphi all
 
 signoff-function:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 early: $(FLOW_PLACED_ODB)
 	signoff run $(CONFIG) -j $(JOBS) --early $(FLOW_PLACED_ODB) --out $(BUILD)/signoff/early

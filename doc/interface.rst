@@ -313,7 +313,11 @@ cycle in which ``trn_req_ready`` is high, in which the request is accepted. A
 request is withdrawn without a transfer, with ``trn_req_valid`` falling, by a
 reset of either domain, by the clearing of train_enable and by the timeout of
 its acknowledgement wait. A withdrawn request was never accepted and gets no
-status. Lane 0's request of a trial is offered first and lane 1's once lane
+status. ``trn_req_valid`` falls one cycle after the timeout and after the
+clearing of train_enable, so a ready in the cycle of the timeout, or in the
+first cycle with train_enable clear, still completes a transfer. The sequencer
+treats that request as withdrawn, and the partner's status for it counts as a
+protocol error. Lane 0's request of a trial is offered first and lane 1's once lane
 0's has been accepted, so both lanes can have a request waiting at once, but
 never two on one lane.
 
