@@ -8,9 +8,12 @@ set_rc
 set_flow_dont_use
 set block [ord::get_db_block]
 
-# parasitics of the routed wires
+# parasitics of the routed wires, the same for both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/eco/routed.spef
+read_spef -corner SS $flow_dir/eco/routed.spef
+read_spef -corner FF $flow_dir/eco/routed.spef
 report_worst_slack -max
 report_worst_slack -min
 

@@ -35,7 +35,7 @@ FLOW_TCL_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc
 
 FLOW_PLACED_ODB = $(FLOW_DIR)/scan/scan.odb
 
-.PHONY: synth floorplan pdn tap place scan cts scan_order hold global_route detail_route eco final flow-routed flow-placed check-synth check-floorplan check-floorplan-bad flow-report flow-images
+.PHONY: synth floorplan pdn tap place scan cts scan_order hold global_route detail_route eco final flow-routed flow-placed check-synth check-floorplan check-floorplan-bad flow-report flow-images flow-images-final
 
 synth: $(FLOW_DIR)/synth/1_synth.v
 
@@ -152,5 +152,10 @@ flow-report: $(FLOW_DIR)/scan/scan.odb
 flow-images: $(FLOW_DIR)/scan/scan.odb
 	$(FLOW_ENV) xvfb-run -a openroad -gui -no_init -threads $(FLOW_THREADS) -log $(FLOW_DIR)/images.log flow/images.tcl \
 	  < /dev/null
+
+# the routed layout
+flow-images-final: $(FLOW_DIR)/final/final.odb
+	IMAGE_STAGE=final $(FLOW_ENV) xvfb-run -a openroad -gui -no_init -threads $(FLOW_THREADS) \
+	  -log $(FLOW_DIR)/images_final.log flow/images.tcl < /dev/null
 
 flow-placed: synth floorplan pdn tap place scan

@@ -1,10 +1,31 @@
 source $::env(PROJECT_ROOT)/flow/setup.tcl
-read_stage scan
+if {[info exists ::env(IMAGE_STAGE)]} {
+  set stage $::env(IMAGE_STAGE)
+  set images $flow_dir/images/$stage
+} else {
+  set stage scan
+  set images $flow_dir/images
+}
+read_stage $stage
 set_rc
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [microns [$die xMax]] [microns [$die yMax]]]
-set images $flow_dir/images
 file mkdir $images
+
+# a routed database: its wires over the cells, supplies hidden
+if {$stage eq "final"} {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -area $area -width 1200 $images/layout.png
+  save_image -area $area -width 480 $images/layout_small.png
+  exit
+}
 
 # placement with macros, pins and blockages, supplies hidden
 gui::set_display_controls "*" visible false
