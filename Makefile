@@ -95,7 +95,7 @@ SIGNOFF_CHECKS := signoff-run scan-shift scan-shift-bad four-state four-state-ne
 signoff-run:
 	signoff run $(CONFIG) -j $(JOBS)
 
-signoff: flow-routed
+signoff: flow-routed gds views
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

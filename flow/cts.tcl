@@ -39,16 +39,25 @@ set scan_mux [[driver_iterm [[$divider_buffer findITerm A] getNet]] getInst]
 set clock_net [[$block findBTerm clk] getNet]
 set root_pins {}
 set divider_path [list $divider $scan_mux $divider_buffer]
+set divider_output [[$divider findITerm QN] getNet]
 foreach iterm [concat [$divider getITerms] [$scan_mux getITerms]] {
   set net [$iterm getNet]
   if {$net eq $clock_net} {
     lappend root_pins $iterm
   } elseif {[$iterm getInst] eq $scan_mux && [$iterm isInputSignal] && $net ne "NULL"} {
+
+    # the gate between the divider and the mux, not the scan_mode buffer
     set driver [cell_driving $net]
-    if {$driver ne "" && $driver ne $divider} {
-      lappend divider_path $driver
+    if {$driver eq ""} continue
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] eq $divider_output} {
+        lappend divider_path $driver
+      }
     }
   }
+}
+if {[llength $divider_path] != 4} {
+  error "expected the divider, one select gate, the scan mux and the buffer, found [llength $divider_path] cells"
 }
 if {[llength $root_pins] != 2} {
   error "expected the divider clock pin and one scan mux input on clk, found [llength $root_pins]"

@@ -33,6 +33,8 @@ endef
 
 FLOW_TCL_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc
 
+include flow/handoff.mk
+
 FLOW_PLACED_ODB = $(FLOW_DIR)/scan/scan.odb
 
 .PHONY: synth floorplan pdn tap place scan cts scan_order hold global_route detail_route eco final flow-routed flow-placed check-synth check-floorplan check-floorplan-bad flow-report flow-images flow-images-final

@@ -84,6 +84,7 @@ foreach inst $scan_flops {
   [$inst findITerm SE] connect $enable
 }
 set gate_master [$db findMaster AND2x2_ASAP7_75t_$vt_tag]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_$vt_tag]
 set scan_mode_net [[$block findBTerm scan_mode] getNet]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set input [$block findBTerm "scan_in\[$chain\]"]
@@ -104,18 +105,47 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port_net [$port getNet]
   release_port_net $port_net
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_mode_net
-  [$gate findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $gated
   $gate setLocation {*}[$inst getLocation]
   $gate setPlacementStatus PLACED
+
+  # the port buffer, which buffer_ports leaves out on an output that the constraints hold constant
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation [[$port getBBox] xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
   puts "scan: chain $chain has [llength [lindex $chains $chain]] flops"
 }
 
-# scan enable tree, then legal placement
-# repair_design leaves a net under case analysis alone, so scan_en is freed while its buffer tree is built
-estimate_parasitics -placement
+# a buffer at every port that switches; buffer_ports leaves out the clock and the inputs under case analysis,
+# so scan_en is freed for it and scan_mode gets its buffer by hand (unread inputs keep no buffer)
 unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$vt_tag
+set mode_box [[$block findBTerm scan_mode] getBBox]
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_$vt_tag -net scan_mode -buffer_name scan_mode_buffer \
+  -location [list [microns [expr {([$mode_box xMin] + [$mode_box xMax]) / 2}]] \
+    [microns [expr {([$mode_box yMin] + [$mode_box yMax]) / 2}]]]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] eq "clk"} continue
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+      lappend cells [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {[llength $cells] > 1 || ([llength $cells] == 1 && ![string match BUF* [lindex $cells 0]])} {
+    error "port [$bterm getName] meets $cells, not one buffer"
+  }
+}
+
+# scan enable tree, then legal placement
+# repair_design leaves a net under case analysis alone, so scan_en stays free while its buffer tree is built
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

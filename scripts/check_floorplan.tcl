@@ -259,9 +259,26 @@ verdict $sides_ok "every pin on its interface's side"
 # the AND that holds scan_out low outside scan mode passes the chain on its A input
 proc is_scan_out_gate {iterm} {
   set inst [$iterm getInst]
+  if {![string match AND2* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+    return 0
+  }
   set mode [[[$inst getBlock] findBTerm scan_mode] getNet]
-  expr {[string match AND2* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"
-    && [[$inst findITerm B] getNet] eq $mode}
+  set net [[$inst findITerm B] getNet]
+
+  # back through the port buffer
+  for {set depth 0} {$depth < 4 && $net ne $mode && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  expr {$net eq $mode}
 }
 
 proc loads_behind {net} {

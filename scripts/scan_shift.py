@@ -101,9 +101,24 @@ def pass_through(cell, pins):
             return inversion
 
     # the output gate that holds scan_out low outside scan mode
-    if cell.startswith("AND2") and pins.get("B") == ["scan_mode"]:
+    if cell.startswith("AND2") and len(pins.get("B", [])) == 1 and behind_buffers(pins["B"][0]) == "scan_mode":
         return 0
     return None
+
+
+# the net that drives a net through buffers
+DRIVERS = {}
+
+
+def behind_buffers(net):
+    for _ in range(8):
+        if net not in DRIVERS:
+            return net
+        cell, pins = DRIVERS[net]
+        if not cell.startswith("BUF") or len(pins.get("A", [])) != 1:
+            return net
+        net = pins["A"][0]
+    return net
 
 
 class Netlist:
@@ -113,6 +128,8 @@ class Netlist:
             fail(f"{len(aliases)} assign statements in {path}, first {aliases[0][0]} = {aliases[0][1]}")
         self.loads = defaultdict(list)
         for name, (cell, pins) in self.instances.items():
+            if len(pins.get("Y", [])) == 1:
+                DRIVERS[pins["Y"][0]] = (cell, pins)
             for pin in ("SI", "SE", "A"):
                 if pin in pins and len(pins[pin]) == 1:
                     self.loads[pins[pin][0]].append((name, pin))
