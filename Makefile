@@ -89,8 +89,8 @@ four-state-bad:
 
 # the whole sign-off run on the routed design, then the project's own checks; every check runs, and any
 # failure fails the target
-SIGNOFF_CHECKS := signoff-run scan-shift scan-shift-bad four-state four-state-netlist four-state-bad \
-  check-synth
+SIGNOFF_CHECKS := signoff-run scan-shift scan-shift-bad four-state four-state-netlist four-state-bad clock-check \
+  clock-check-bad routed-report routed-report-bad check-synth
 
 signoff-run:
 	signoff run $(CONFIG) -j $(JOBS)

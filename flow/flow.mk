@@ -161,3 +161,39 @@ flow-images-final: $(FLOW_DIR)/final/final.odb
 	  -log $(FLOW_DIR)/images_final.log flow/images.tcl < /dev/null
 
 flow-placed: synth floorplan pdn tap place scan
+
+# insertion delay, skew and the routed figures
+CLOCK_CHECK_CTS ?= $(FLOW_DIR)/cts/cts.odb
+CLOCK_CHECK_FINAL ?= $(FLOW_DIR)/final/final.odb
+CLOCK_CHECK_BAD ?= $(FLOW_PLACED_ODB)
+.PHONY: clock-check-cts clock-check clock-check-bad routed-report routed-report-bad
+
+# insertion and skew in functional mode at both corners, insertion in scan mode; $(1) database, $(2) logs
+define clock_check
+	@mkdir -p $(2); status=0; for run in func:SS func:FF scan:SS; do mode=$${run%:*}; corner=$${run#*:}; \
+	  CHECK_DB=$(abspath $(1)) CHECK_MODE=$$mode FLOW_CORNER=$$corner $(OPENROAD_RUN) scripts/clock_tree_check.tcl \
+	    > $(2)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^clock tree check/,/^dividers/p;/^report_clock_skew /p;/^clock_tree_check/p;/^Error/p' $(2)/$${mode}_$$corner.log; \
+	done; exit $$status
+endef
+clock-check-cts: $(CLOCK_CHECK_CTS)
+	$(call clock_check,$<,$(FLOW_DIR)/clock_check/cts)
+clock-check: $(CLOCK_CHECK_FINAL)
+	$(call clock_check,$<,$(FLOW_DIR)/clock_check/final)
+
+# must fail by its limits on a database without a tree
+clock-check-bad: $(CLOCK_CHECK_BAD)
+	@mkdir -p $(FLOW_DIR)/clock_check; log=$(FLOW_DIR)/clock_check/bad.log; \
+	if CHECK_DB=$(abspath $<) $(OPENROAD_RUN) scripts/clock_tree_check.tcl > $$log 2>&1; then echo "passed on $<"; exit 1; \
+	elif grep -q 'miss their insertion or skew limit' $$log; then grep FAIL $$log; else tail -3 $$log; exit 1; fi
+
+routed-report: $(CLOCK_CHECK_FINAL)
+	@mkdir -p $(FLOW_DIR)/report; log=$(FLOW_DIR)/report/routed.log; \
+	CHECK_DB=$(abspath $<) $(OPENROAD_RUN) scripts/routed_report.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	grep -E '^[a-z0-9_]+ -?[0-9.]+$$' $$log | tee $(FLOW_DIR)/report/routed_figures.txt
+
+# must refuse a database without routing
+routed-report-bad: $(CLOCK_CHECK_CTS)
+	@mkdir -p $(FLOW_DIR)/report; log=$(FLOW_DIR)/report/routed_bad.log; \
+	if CHECK_DB=$(abspath $<) $(OPENROAD_RUN) scripts/routed_report.tcl > $$log 2>&1; then echo "figures for $<"; exit 1; \
+	else grep -h '^Error' $$log; fi
