@@ -8,16 +8,13 @@ set_rc
 set_flow_dont_use
 set block [ord::get_db_block]
 
-# parasitics of the routed wires, the same for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/eco/routed.spef
+# parasitics of the routed wires, extracted in a session of their own, the same for both corners
 read_spef -corner SS $flow_dir/eco/routed.spef
 read_spef -corner FF $flow_dir/eco/routed.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# cells as routed, so that only new and resized cells move and only their nets are routed again
+# cells as routed, so that only new and resized cells move
 set routed_master {}
 foreach inst [$block getInsts] {
   dict set routed_master [$inst getName] [[$inst getMaster] getName]
@@ -26,41 +23,43 @@ foreach inst [$block getInsts] {
   }
 }
 
-# repairs, with scan_en free so that shift paths keep their hold margin
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+# repairs, with scan_en free so that shift paths keep their hold margin, and scan_mode free as well so
+# that repair_design, which passes over a net under case analysis, buffers its long net
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5 -setup_margin 0
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
-# nets of new and changed cells lose their wires
-set changed_nets {}
+# new and changed cells
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
-  if {[dict exists $routed_master $name] && [dict get $routed_master $name] eq [[$inst getMaster] getName]} {
-    continue
+  if {![dict exists $routed_master $name] || [dict get $routed_master $name] ne [[$inst getMaster] getName]} {
+    incr changed
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set changed_nets [$net getName] $net
+}
+puts "eco: $changed cells new or changed"
+
+# the signal nets are routed again in full: on this design the router's incremental passes left hundreds of
+# violations around the new cells, which a full route clears
+if {$changed} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
+  set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
+  set_global_routing_layer_adjustment [join $routing_layers -] $routing_adjustment
+  global_route -congestion_iterations 100 -congestion_report_file $flow_dir/eco/congestion.rpt
+  detailed_route -output_drc $flow_dir/eco/drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas
 }
-foreach net [dict values $changed_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $changed_nets] nets routed again"
-global_route -end_incremental -congestion_report_file $flow_dir/eco/congestion.rpt
-
-set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
-detailed_route -output_drc $flow_dir/eco/drc.rpt -droute_end_iter 64 -verbose 1
 check_placement -verbose
 check_supplies
 write_db $flow_dir/eco/eco.odb

@@ -1,9 +1,14 @@
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 read_stage eco
-set vt_tag [string map {VT {}} [lindex $::env(ASAP7_USE_VT) 0]]
 
-# filler in every gap; decaps are left out, since cells added after routing can break spacing to its wires
-filler_placement [list FILLERxp5_ASAP7_75t_$vt_tag FILLER_ASAP7_75t_$vt_tag]
+# filler in every gap, in the threshold voltage of its neighbours; decaps are left out, since cells added
+# after routing can break spacing to its wires
+set fillers {}
+foreach vt $library_vts {
+  set tag [string map {VT {}} $vt]
+  lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies
