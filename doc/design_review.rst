@@ -141,7 +141,7 @@ plusargs.
      - medium
      - A one-cycle clear pulse when the core reset asserts, which can only
        stretch one low phase. The divider runs through every reset otherwise.
-       A four-state power-up holds ``rst_n`` high for three ``clk`` edges
+       A four-state power-up holds ``rst_n`` high for five ``clk`` edges
        before asserting it, so the clear is known.
      - ``+test=resets`` at the minimum lengths, alone and together, and the
        four-state Icarus run
@@ -164,3 +164,22 @@ plusargs.
        after a hold-off of 2 x TRN_TIMEOUT when an acknowledgement timed
        out.
      - ``+test=training``
+   * - R16
+     - At power-up both resets fall together and ``rst_n`` ends before the
+       AXI reset has reached the control registers. For a few cycles the core
+       runs on power-up control values (a relock, a bank swap) and does not
+       reach its reset state. The four-state run of the netlist showed it as
+       unknown STATUS bits.
+     - medium
+     - The specification requires ``rst_n`` to end together with
+       ``axi_rst_n`` or after it at power-up, and every bench power-up keeps
+       that order and fails outside it.
+     - ``make four-state-netlist``, every bench run's power-up
+   * - R17
+     - With the divider as a leaf and the tree in LVT, the core tree's mean
+       is 350 ps at SS and the AXI registers arrive 80 ps after it.
+     - high
+     - SLVT clock buffers and gates, the divider path at the AXI root,
+       tapped where the two means level (core 275.8 ps, AXI 295.6 ps), and
+       the memories one level above their register leaves.
+     - ``make clock-check``, runs r04 and r05

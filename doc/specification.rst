@@ -703,10 +703,24 @@ The clock, reset and scan pins are on the south edge. Signals use M1 to M7.
 Clock tree
 ----------
 
-The core tree uses LVT ``BUFx12`` on M5 wire RC, and the SRAM clock pins join
-the register tree. The divider, the scan select and ``u_axi_clk_buf`` sit next
-to the ``clk`` pin at the root. A divider placed as an ordinary leaf of a
-300 ps tree would put about 500 ps on ``axi_clk``, over its cap.
+The tree uses ``BUFx12`` in SLVT on M5 wire RC, and the clock gates are
+swapped to their SLVT version before it is built. In LVT the tree reached
+350 ps on average at SS, at the cap. The SRAM clock pins are kept off the tree
+builder and then join the register tree one level above the register leaf
+nearest to each macro, which clocks the macros about 20 ps (FF) to 40 ps (SS)
+ahead of their registers. That takes part of the macros' 50 ps input hold off
+the hold repair and gives the read path into the crossbar the same time.
+
+The divider register and the scan select are kept off the builder as well. The
+divider path (register, select gate, scan mux and ``u_axi_clk_buf``) is
+swapped to SLVT, sized up, moved to the root of the AXI tree, and tapped from
+the core tree on the net whose arrival brings the AXI registers' mean nearest
+the core registers' mean. The divider's data loads are behind a buffer, so the
+select gate is its only clock load. After the tree the scan chains are
+stitched again in clock-leaf order, so that neighbours in a chain share a
+leaf buffer and their shift paths need little hold repair. A divider placed
+as an ordinary leaf of a 300 ps tree would put about 500 ps on ``axi_clk``,
+over its cap.
 
 .. table:: Insertion and skew budget
 

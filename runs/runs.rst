@@ -51,4 +51,38 @@ last stage, without the 3,591.5 um2 of SRAMs.
      - 6,951.5
      - r03_placement.rst
 
+   * - r04
+     - 8d78203
+     - clock tree, scan reorder, hold
+     - +3.4 (after hold, placement parasitics)
+     - 0
+     - +9.8 (placement parasitics, SS and FF)
+     - 0 (global route)
+     - not run
+     - not measured
+     - r04_clock_tree.rst
+   * - r05a
+     - 74e2e88
+     - detailed route, GDS, whole sign-off
+     - +17.2
+     - 0
+     - -6.7 (FF)
+     - 0
+     - 0
+     - 7,535.9
+     - r05_routed.rst
+   * - r05b
+     - 74e2e88
+     - ECO, GDS, whole sign-off
+     - +25.1
+     - 0
+     - -14.0 (FF, scan); -7.8 (FF, func)
+     - 0
+     - 0
+     - 7,540.1
+     - r05_routed.rst
+
+From r05 on, timing is sign-off's own, from its extraction of the layout with
+propagated clocks; DRC is the count that sign-off judges.
+
 The bench and its mutants have their own record, v01_bench.rst.
