@@ -124,3 +124,12 @@ FF).
                   u_fec_hist/stage1_addr[5]$_DFF_P_/SI; 5 of 16505 endpoints miss
    FAIL  clocks   port_skew/func/SS/core_clk: 0.053165 ns (at most 0.052084),
                   u_train_seq/status_preset[1]$_DFF_P_/CLK at 0.306, mean 0.2529
+
+A second whole run on the same database, after the pending list was brought
+up to date, gave ``SIGNOFF OPEN batam_pcs (not signed off): 27 passed; open:
+slack, clocks``, with the record check holding the figures to
+runs/signoff.csv.
+
+``make signoff`` was not run from a clean checkout as one command in this
+run; its stages were run as ``make flow-routed``, ``make gds``, the sign-off
+run and each own check.
