@@ -92,8 +92,11 @@ four-state-bad:
 SIGNOFF_CHECKS := signoff-run scan-shift scan-shift-bad four-state four-state-netlist four-state-bad clock-check \
   clock-check-bad routed-report routed-report-bad check-synth
 
+# only SIGNOFF PASS passes; SIGNOFF OPEN, which exits 0 with pending items, fails here
 signoff-run:
-	signoff run $(CONFIG) -j $(JOBS)
+	mkdir -p $(BUILD)
+	signoff run $(CONFIG) -j $(JOBS) 2>&1 | tee $(BUILD)/signoff_run.log
+	tail -n 1 $(BUILD)/signoff_run.log | grep -q '^SIGNOFF PASS'
 
 signoff: flow-routed gds views
 	@failed=""; \

@@ -79,9 +79,12 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
 set_dont_use [get_lib_cells $clock_buffer]
 
-# memories one level above the registers, on the buffer that feeds the nearest register leaf: the macros
+# memories
+# each memory clock pin (25 fF) gets a clock buffer of its own beside the macro, fed from the net two levels
+# above the nearest register leaf, which clocks the memory about one buffer ahead of its registers: the macros
 # hold their inputs 50 ps after the clock, and the earlier clock takes most of that hold repair off their
-# inputs while giving the read path into the crossbar the same time more
+# inputs while giving the read path the same time more; hung on a tree net directly, two memories and their
+# long wires slowed the net's other leaves by up to 50 ps and clocked the memories up to 60 ps late
 set_propagated_clock [all_clocks]
 set core_buffers [tree_buffers $clock_net]
 set leaf_nets {}
@@ -91,12 +94,166 @@ foreach inst $core_buffers {
     lappend leaf_nets $net
   }
 }
+set memory_index 0
 foreach iterm $memory_pins {
   set nearest [nearest_net $leaf_nets [$iterm getBBox]]
   set parent [[[[driver_iterm $nearest] getInst] findITerm A] getNet]
-  $iterm connect $parent
-  puts "cts: [plain_name [$iterm getInst]]/clk on [$parent getName]"
+  set feed [[[[driver_iterm $parent] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] memory_clock_buffer_$memory_index]
+  set net [odb::dbNet_create $block memory_clock_$memory_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [box_center [$iterm getBBox]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [plain_name [$iterm getInst]]/clk on [$buffer getName] from [$feed getName]"
+  incr memory_index
 }
+global_connect
+
+# branches at the ends of the spread
+# the tree builder balances each gated branch on its own and leaves some register leaves early, so the clock
+# gates and the leaf buffers whose registers come early get a buffer ahead of their clock input, and gates
+# whose registers come late move one level up the tree, a step a round, as far as the other end allows
+proc gate_registers {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[is_register_clock $iterm]} {
+          lappend pins $iterm
+        } elseif {[is_clock_buffer [$iterm getInst]]} {
+          set output [[output_iterm [$iterm getInst]] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+proc leaf_registers {buffer} {
+  set pins {}
+  foreach iterm [[[output_iterm $buffer] getNet] getITerms] {
+    if {[is_register_clock $iterm]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc arrival_range {pins} {
+  set arrivals {}
+  foreach iterm $pins {
+    lappend arrivals [pin_arrival $iterm]
+  }
+  list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# branches: clock gates by their clock pin, register leaves by their buffer's input
+set branches {}
+foreach gate [masters_matching ICGx1_ASAP7_75t_*] {
+  lappend branches [list $gate CLK gate]
+}
+foreach net $leaf_nets {
+  lappend branches [list [[driver_iterm $net] getInst] A leaf]
+}
+
+set skew_goal 50.0
+set step_delay 20.0
+set direction {}
+unset_dont_use [get_lib_cells $clock_buffer]
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set register_arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [get_cells -of_objects $pin]
+    set arrival [get_property $pin arrival_max_rise]
+
+    # core registers only: until the divider is tapped below, the axi registers count from the divided clock's
+    # buffer and the divider has no clock
+    set master [get_property $inst ref_name]
+    set clocks [get_property $pin clocks]
+    if {![string match fakeram* $master] && ![string match ICG* $master] && [llength $clocks] == 1
+        && [get_name $clocks] eq "core_clk" && [get_full_name $inst] ne [string map {\\ {}} [$divider getName]]
+        && [string is double -strict $arrival] && $arrival > 0 && $arrival < 1e6} {
+      lappend register_arrivals [list $arrival [get_full_name $pin]]
+    }
+  }
+  set register_arrivals [lsort -real -index 0 $register_arrivals]
+  lassign [lindex $register_arrivals 0] earliest earliest_pin
+  lassign [lindex $register_arrivals end] latest latest_pin
+  puts [format "cts: round %d, registers %.1f ps (%s) to %.1f ps (%s)" $round $earliest $earliest_pin $latest \
+    $latest_pin]
+  if {$latest - $earliest <= $skew_goal} break
+  set delays {}
+  set moves {}
+  foreach branch $branches {
+    lassign $branch inst input_pin kind
+    set pins [expr {$kind eq "gate" ? [gate_registers $inst] : [leaf_registers $inst]}]
+    if {![llength $pins]} continue
+    lassign [arrival_range $pins] branch_earliest branch_latest
+    set name [plain_name $inst]
+
+    # each branch moves one way only
+    if {$branch_earliest < $latest - $skew_goal && $branch_latest + $step_delay <= $latest
+        && ![dict exists $direction $name moved]} {
+      lappend delays [list $inst $input_pin $branch_earliest $branch_latest]
+      dict set direction $name delayed 1
+    } elseif {$kind eq "gate" && $branch_latest > $earliest + $skew_goal
+        && ![dict exists $direction $name delayed]} {
+
+      # one level up the register tree, if that gains no more than the early end allows
+      set clock_pin [$inst findITerm CLK]
+      set driver [cell_driving [$clock_pin getNet]]
+      if {$driver eq "" || ![is_clock_buffer $driver]} continue
+      set parent [[$driver findITerm A] getNet]
+      set parent_driver [cell_driving $parent]
+
+      # not onto the root's delay buffers, whose load sets the arrival of every branch below them
+      if {$parent_driver eq "" || ![is_clock_buffer $parent_driver]
+          || ![string match clknet_* [$parent getName]]} continue
+      set gain [expr {[pin_arrival [output_iterm $driver]] - [pin_arrival [output_iterm $parent_driver]]}]
+      if {$branch_earliest - $gain >= $earliest} {
+        lappend moves [list $inst $parent $branch_earliest $branch_latest $gain]
+        dict set direction $name moved 1
+      }
+    }
+  }
+
+  # buffers first, then the moves, whose connections the parasitics see only in the next round
+  set index 0
+  foreach entry $delays {
+    lassign $entry inst input_pin branch_earliest branch_latest
+    set name [plain_name $inst]
+    set input [get_full_name [get_nets -of_objects [get_pins $name/$input_pin]]]
+    lassign [box_center [[$inst findITerm $input_pin] getBBox]] x y
+    insert_buffer -buffer_cell $clock_buffer -net $input -load_pins [get_pins $name/$input_pin] \
+      -location [list [microns $x] [microns $y]] -buffer_name branch_delay_${round}_$index \
+      -net_name branch_delay_${round}_$index
+    puts [format "cts: %s registers %.1f to %.1f ps, buffer added" $name $branch_earliest $branch_latest]
+    incr index
+  }
+  foreach entry $moves {
+    lassign $entry gate parent branch_earliest branch_latest gain
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    puts [format "cts: %s registers %.1f to %.1f ps, moved to %s, %.1f ps earlier" [plain_name $gate] \
+      $branch_earliest $branch_latest [$parent getName] $gain]
+  }
+  set changed [expr {[llength $delays] + [llength $moves]}]
+  if {!$changed} break
+}
+set_dont_use [get_lib_cells $clock_buffer]
 
 # the divider path moves to the root of the axi tree, so that its buffer drives a short net; the divider
 # register's own data loads go behind a buffer, so that only the select gate loads its output

@@ -113,11 +113,13 @@ $(FLOW_DIR)/detail_route/detail_route.odb: $(FLOW_DIR)/global_route/global_route
 # timing repair on the routed database, with extracted parasitics
 eco: $(FLOW_DIR)/eco/eco.odb
 
-$(FLOW_DIR)/eco/eco.odb: $(FLOW_DIR)/detail_route/detail_route.odb flow/extract.tcl flow/eco.tcl $(FLOW_TCL_COMMON)
+$(FLOW_DIR)/eco/eco.odb: $(FLOW_DIR)/detail_route/detail_route.odb flow/extract.tcl flow/eco.tcl $(FLOW_TCL_COMMON) \
+  constraints/scan.sdc
 	$(call flow_stage,$@,$^,\
 	  FLOW_INPUT=$(FLOW_ABS)/detail_route/detail_route.odb FLOW_OUTPUT=$(FLOW_ABS)/eco/routed.spef \
 	    $(OPENROAD_RUN) -log $(FLOW_DIR)/eco/extract.log flow/extract.tcl \
-	  && $(OPENROAD_ROUTE) -log $(FLOW_DIR)/eco/eco.log flow/eco.tcl)
+	  && ECO_STEP=func $(OPENROAD_RUN) -log $(FLOW_DIR)/eco/eco_func.log flow/eco.tcl \
+	  && ECO_STEP=scan $(OPENROAD_ROUTE) -log $(FLOW_DIR)/eco/eco.log flow/eco.tcl)
 
 final: $(FLOW_DIR)/final/final.odb
 

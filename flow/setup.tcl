@@ -97,6 +97,30 @@ proc set_flow_dont_use {} {
   }
 }
 
+# extraction of the routed wires; the technology file gives the vias no resistance, so each cut layer takes
+# the platform's figure first (kilohms in the platform's file, ohms in the database)
+proc extract_routed {} {
+  global platform
+  set tech [ord::get_db_tech]
+  set channel [open $platform/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  set cuts 0
+  foreach {line via resistance} [regexp -all -inline {set_layer_rc -via (\S+) -resistance (\S+)} $text] {
+    set layer [$tech findLayer $via]
+    if {$layer eq "NULL"} {
+      error "$platform/setRC.tcl names $via, which the technology lacks"
+    }
+    $layer setResistance [expr {$resistance * 1000.0}]
+    incr cuts
+  }
+  if {!$cuts} {
+    error "$platform/setRC.tcl gives no via resistance"
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+
 proc set_rc {} {
   global platform
   source $platform/setRC.tcl

@@ -47,8 +47,7 @@ if {$::env(VIEWS) eq "abstract"} {
   }
   set spef $views/${design}_$corner.spef
   if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_routed
     write_spef $spef
     read_spef $spef
   } else {

@@ -51,8 +51,7 @@ if {[info exists ::env(CHECK_SPEF)]} {
   set spef_file $::env(CHECK_SPEF)
   set parasitics "read from $spef_file"
 } elseif {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_routed
   set spef_channel [file tempfile spef_file clock_tree_check.spef]
   close $spef_channel
   write_spef $spef_file

@@ -48,8 +48,7 @@ if {[info exists ::env(CHECK_SPEF)]} {
   if {!$routed} {
     error "$database has no routed wires to extract"
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_routed
   set spef_channel [file tempfile spef_file routed_report.spef]
   close $spef_channel
   write_spef $spef_file
