@@ -181,5 +181,7 @@ plusargs.
      - high
      - SLVT clock buffers and gates, the divider path at the AXI root,
        tapped where the two means level (core 275.8 ps, AXI 295.6 ps), and
-       the memories one level above their register leaves.
+       each memory on a clock buffer of its own two levels above its
+       register leaf, and early or late branches buffered or moved after the
+       tree.
      - ``make clock-check``, runs r04 and r05

@@ -706,10 +706,18 @@ Clock tree
 The tree uses ``BUFx12`` in SLVT on M5 wire RC, and the clock gates are
 swapped to their SLVT version before it is built. In LVT the tree reached
 350 ps on average at SS, at the cap. The SRAM clock pins are kept off the tree
-builder and then join the register tree one level above the register leaf
-nearest to each macro, which clocks the macros about 20 ps (FF) to 40 ps (SS)
-ahead of their registers. That takes part of the macros' 50 ps input hold off
-the hold repair and gives the read path into the crossbar the same time.
+builder. Each then gets a ``BUFx12`` of its own beside the macro, fed from the
+net two levels above the register leaf nearest to it, which clocks the macro
+about one buffer ahead of its registers. That takes part of the macros' 50 ps
+input hold off the hold repair and gives the read path into the crossbar the
+same time. A macro's clock pin is 25 fF: hung on a tree net directly, it slows
+that net's other leaves and clocks the macro late.
+
+The tree builder balances each gated branch on its own. After the tree, each
+clock gate and each register leaf whose registers arrive more than 50 ps
+before the latest register gets a buffer ahead of its clock input, and gates
+whose registers arrive late move one level up the tree where the early end
+allows it, in up to four rounds.
 
 The divider register and the scan select are kept off the builder as well. The
 divider path (register, select gate, scan mux and ``u_axi_clk_buf``) is

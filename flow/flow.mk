@@ -3,7 +3,8 @@ FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 ASAP7_USE_VT ?= LVT
 CLOCK_VT ?= SLVT
 FLOW_THREADS = 4
-ROUTE_THREADS = 8
+# detailed routing repeats exactly at a fixed thread count; the routed runs of record use 14
+ROUTE_THREADS = 14
 SYNTH_CORES = 4
 
 # the platform overwrites DONT_USE_CELLS, so it is given on make's command line; DFFHQx4 has no scan twin
