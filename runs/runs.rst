@@ -81,6 +81,16 @@ last stage, without the 3,591.5 um2 of SRAMs.
      - 0
      - 7,540.1
      - r05_routed.rst
+   * - r06
+     - bfbc0ef
+     - make signoff from a clean checkout: ECO, GDS, views, whole sign-off
+     - +35.3
+     - 0
+     - +5.6 (FF, func and scan)
+     - 0
+     - 0
+     - 7,381.8
+     - r06_balanced_tree.rst
 
 From r05 on, timing is sign-off's own, from its extraction of the layout with
 propagated clocks; DRC is the count that sign-off judges.
