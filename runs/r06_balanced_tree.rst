@@ -124,3 +124,24 @@ Own clock tree check on the final layout (own extraction):
 
 Insertion is within its limits (core 311.3 ps of 350, axi 304.7 ps of 420),
 and skew within 80 ps in each domain and between them.
+
+Second whole run
+================
+
+With the pending list down to the project's lock-time row and nothing else
+changed (commit f8aa1b9, same build folder), ``signoff run --record`` on the
+same database gave ``SIGNOFF PASS batam_pcs: 27 passed``, with power 100%
+annotated over 196,525 pins, and wrote runs/signoff.csv. Record was not
+applicable in that run, since it renews the file.
+
+Own checks
+==========
+
+Every own check inside ``make signoff`` passed, each with its bad-input
+self-test failing as it should: scan shift through all 16 chains of the final
+netlist, the four-state simulation of RTL and netlist, the clock tree check at
+SS and FF (and scan mode, reported), the routed figures and the cell count.
+``make signoff`` itself exited with an error, from its sign-off run alone.
+
+The routed report (own extraction, SS): setup +35.30 ps, hold +30.37 ps,
++14.47 ps at 1000 ps, utilization 58.23%, 1,257 SLVT cells of 53,138 (2.37%).
