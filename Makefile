@@ -89,7 +89,7 @@ four-state-bad:
 
 # the whole sign-off run on the routed design, then the project's own checks; every check runs, and any
 # failure fails the target
-SIGNOFF_CHECKS := signoff-run scan-shift scan-shift-bad four-state four-state-netlist four-state-bad clock-check \
+SIGNOFF_CHECKS := signoff-run check-floorplan check-floorplan-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad clock-check \
   clock-check-bad routed-report routed-report-bad check-synth
 
 # only SIGNOFF PASS passes; SIGNOFF OPEN, which exits 0 with pending items, fails here

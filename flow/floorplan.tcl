@@ -7,7 +7,15 @@ link_design batam_pcs
 read_constraints $project/constraints/func.sdc
 check_constraints
 
-# core from the synthesized area
+# block outline
+set die_width [expr {$core_width + 2 * $die_margin}]
+set die_height [expr {$core_height + 2 * $die_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# utilization at the floorplan
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -19,19 +27,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width [expr {$core_height * $aspect_ratio}]
-
-# rows of 0.27 um and sites of 0.054 um, kept on the M4 and M5 track pitch of 0.048 um
-set core_width [expr {round($core_width / 0.432) * 0.432}]
-set core_height [expr {round($core_height / 2.16) * 2.16}]
-set die_width [expr {$core_width + 2 * $die_margin}]
-set die_height [expr {$core_height + 2 * $die_margin}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
-source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -1,8 +1,10 @@
-# floorplan
+# floorplan, with the outline fixed at rtl freeze; the core is 52% full at 1.3:1
+set core_width 157.248
+set core_height 120.96
+set die_margin 2.16
 set utilization 0.52
 set utilization_tolerance 0.01
 set aspect_ratio 1.3
-set die_margin 2.16
 set routing_layers {M2 M7}
 
 # macros

@@ -29,8 +29,7 @@ module bpcs_lane_align (
 
   localparam [1:0] UNLOCKED = 2'd0;
   localparam [1:0] FIRST = 2'd1;
-  localparam [1:0] CONFIRM = 2'd2;
-  localparam [1:0] LOCKED = 2'd3;
+  localparam [1:0] LOCKED = 2'd2;
 
   reg [31:0] word_q;
   reg [86:0] window_q;
@@ -93,8 +92,7 @@ module bpcs_lane_align (
 
   // expected marker word, counted in valid words at stage 2
   wire at_marker = remaining_q == 20'd0;
-  wire tracking = (state_q == CONFIRM) | (state_q == LOCKED);
-  wire expected = valid_2 & at_marker & tracking;
+  wire expected = valid_2 & at_marker & (state_q == LOCKED);
   wire take_commit = commit & (state_q == UNLOCKED);
 
   always @(posedge clk) begin
@@ -118,7 +116,7 @@ module bpcs_lane_align (
       marker_4 <= 1'b0;
       marker_good_4 <= 1'b0;
     end else begin
-      hit <= expected & common_match & (state_q == LOCKED);
+      hit <= expected & common_match;
       marker <= hit;
       marker_3 <= take_commit | expected;
       marker_good_3 <= take_commit | (expected & common_match);
@@ -176,8 +174,12 @@ module bpcs_lane_align (
     event_number_q <= decoded_number;
   end
 
-  // lock state, with the number checked at every marker because a slip of one
-  // symbol on a pma lane can swap two lanes whose common markers match at the same word
+  // lock on the commit marker once its lane number is valid; lock, lane number and the
+  // searcher's release change in one cycle, so lane_map is never stale while the lane shows locked
+  wire number_taken = (state_q == FIRST) & event_q & event_cm_q & event_number_valid_q;
+
+  // after lock the number is checked at every marker, because a slip of one symbol
+  // on a pma lane can swap two lanes whose common markers match at the same word
   wire number_same = event_number_valid_q & (event_number_q == lane_number);
   wire marker_good = event_cm_q & number_same;
   wire marker_missed = event_q & ~marker_good & (state_q == LOCKED);
@@ -193,10 +195,7 @@ module bpcs_lane_align (
             state_q <= FIRST;
         FIRST:
           if (event_q)
-            state_q <= (event_cm_q & event_number_valid_q) ? CONFIRM : UNLOCKED;
-        CONFIRM:
-          if (event_q)
-            state_q <= marker_good ? LOCKED : UNLOCKED;
+            state_q <= number_taken ? LOCKED : UNLOCKED;
         default:
           if (marker_missed & (miss_run_next >= loss_threshold))
             state_q <= UNLOCKED;
@@ -207,7 +206,7 @@ module bpcs_lane_align (
   always @(posedge clk) begin
     if (core_rst) begin
       lane_number <= 3'd0;
-    end else if ((state_q == FIRST) & event_q & event_number_valid_q) begin
+    end else if (number_taken) begin
       lane_number <= event_number_q;
     end
   end

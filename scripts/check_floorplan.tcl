@@ -4,6 +4,7 @@ set settings [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) :
 source $settings
 
 # the specification's floorplan and scan targets
+set target_die {161.568 125.28}
 set target_utilization 0.52
 set target_aspect_ratio 1.3
 set target_top_layer M7
@@ -34,6 +35,10 @@ proc verdict {ok message} {
 }
 
 # settings
+set die_setting [list [expr {$core_width + 2 * $die_margin}] [expr {$core_height + 2 * $die_margin}]]
+verdict [expr {abs([lindex $die_setting 0] - [lindex $target_die 0]) < 0.001 &&
+  abs([lindex $die_setting 1] - [lindex $target_die 1]) < 0.001}] \
+  "outline setting [join $die_setting { x }] um, target [join $target_die { x }] um"
 verdict [expr {$utilization == $target_utilization}] "utilization setting $utilization, target $target_utilization"
 verdict [expr {$utilization_tolerance > 0 && $utilization_tolerance <= 0.02}] \
   "utilization tolerance $utilization_tolerance, at most 0.02"
@@ -95,9 +100,14 @@ proc box_area {box} {
   expr {[microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}
 }
 
-# utilization and aspect at the floorplan
+# outline, utilization and aspect at the floorplan
 set block [load floorplan]
 set core [$block getCoreArea]
+set die [$block getDieArea]
+set die_size [list [microns [expr {[$die xMax] - [$die xMin]}]] [microns [expr {[$die yMax] - [$die yMin]}]]]
+verdict [expr {abs([lindex $die_size 0] - [lindex $target_die 0]) < 0.001 &&
+  abs([lindex $die_size 1] - [lindex $target_die 1]) < 0.001}] \
+  [format "floorplan die %.3f x %.3f um, target %s um" {*}$die_size [join $target_die { x }]]
 set used 0.0
 foreach inst [$block getInsts] {
   set used [expr {$used + [box_area [$inst getBBox]]}]

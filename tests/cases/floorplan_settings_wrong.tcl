@@ -1,8 +1,10 @@
 # floorplan
+set core_width 150.012
+set core_height 120.96
+set die_margin 2.16
 set utilization 0.60
 set utilization_tolerance 0.01
 set aspect_ratio 1.3
-set die_margin 2.16
 set routing_layers {M2 M9}
 
 # macros
