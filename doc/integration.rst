@@ -80,7 +80,8 @@ load.
 Floorplan and power
 ===================
 
-The block is a rectangle at 1.3:1, about 163 x 125 um at its planned size.
+The block's outline is 161.568 x 125.28 um, a rectangle at 1.3:1 whose core of
+157.248 x 120.96 um sits inside a 2.16 um margin. It is fixed from RTL freeze on.
 Signals use M1 to M7, and the block's supply pins are on the strap layer above
 M6. Its share of the static IR drop is 2% per rail at SS, 0.63 V and 100 C. The
 chip's own drop at the block pins adds to it.

@@ -671,9 +671,12 @@ Floorplan and clocking
 Floorplan
 ---------
 
-The core is a rectangle at 1.3:1 with a starting utilization of 52%, macros
-counted, and the floorplan script derives it from the synthesized area. Data
-flows from west to east.
+The die is 161.568 x 125.28 um (20,241 um2), with a core of 157.248 x
+120.96 um inside a margin of 2.16 um. This outline was derived once from the
+synthesized area at a starting utilization of 52%, macros counted, and an
+aspect ratio of 1.3:1, and it is the block's footprint from RTL freeze on, so it
+no longer follows the netlist. The floorplan check fails when the utilization at
+the floorplan leaves 52% by more than one point. Data flows from west to east.
 
 .. list-table::
    :header-rows: 1
@@ -788,8 +791,9 @@ Sizes and margins
      - 256 entries, one write per cycle, within the settling time
      - 256 cycles
    * - core area
-     - (7,000 um2 cells + 3,591 um2 macros) / 0.52 = 20,368 um2 at 1.3:1
-     - 163 x 125 um
+     - (6,300 um2 cells + 3,591 um2 macros) / 0.52 = 19,021 um2 at 1.3:1,
+       rows of 2.16 um and a width on the 0.432 um grid
+     - core 157.248 x 120.96 um, die 161.568 x 125.28 um
    * - deskew channel
      - 40 um x 4 x 21.6 um against 1,728 um2 for 20 um
      - 3,456 um2
