@@ -113,6 +113,71 @@ foreach iterm $memory_pins {
 }
 global_connect
 
+# memory lead
+# the registers that drive a memory's inputs sit behind clock gates and can come as late as the memory's own
+# clock, which leaves the macro's 50 ps of input hold to buffers; a memory clocked less than memory_lead ahead
+# of the earliest of them moves its buffer's input one level up the tree, at most three times
+set memory_lead 60.0
+
+# registers within three cells of logic ahead of a net
+proc input_registers {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $nets {
+      set driver [cell_driving $net]
+      if {$driver eq ""} continue
+      if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+        if {[$driver findITerm CLK] ne "NULL"} {
+          lappend found $driver
+        }
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  lsort -unique $found
+}
+
+estimate_parasitics -placement
+foreach iterm $memory_pins {
+  set memory [$iterm getInst]
+  set launch {}
+  foreach input [$memory getITerms] {
+    if {![$input isInputSignal] || $input eq $iterm || [$input getNet] eq "NULL"} continue
+    foreach register [input_registers [$input getNet]] {
+      # core registers only, since the axi registers have no clock until the divider is tapped below
+      set clock_pin [$register findITerm CLK]
+      set clocks [get_property [get_pins "[plain_name $register]/CLK"] clocks]
+      if {[llength $clocks] == 1 && [get_name $clocks] eq "core_clk"} {
+        lappend launch [pin_arrival $clock_pin]
+      }
+    }
+  }
+  if {![llength $launch]} {
+    error "no register found ahead of [plain_name $memory]"
+  }
+  set earliest [tcl::mathfunc::min {*}$launch]
+  set buffer_input [[cell_driving [$iterm getNet]] findITerm A]
+  for {set step 0} {$step < 3} {incr step} {
+    set lead [expr {$earliest - [pin_arrival $iterm]}]
+    set feed_driver [cell_driving [$buffer_input getNet]]
+    if {$lead >= $memory_lead || $feed_driver eq "" || ![is_clock_buffer $feed_driver]} break
+    set upper [[$feed_driver findITerm A] getNet]
+    $buffer_input disconnect
+    $buffer_input connect $upper
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s clocked %.1f ps ahead of its earliest input register, from %s" \
+    [plain_name $memory] [expr {$earliest - [pin_arrival $iterm]}] [[$buffer_input getNet] getName]]
+}
+
 # branches at the ends of the spread
 # the tree builder balances each gated branch on its own and leaves some register leaves early, so the clock
 # gates and the leaf buffers whose registers come early get a buffer ahead of their clock input, and gates

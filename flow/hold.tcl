@@ -1,7 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 set mode $::env(FLOW_MODE)
 read_technology
-read_libraries_both
+read_libraries
 read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
 read_constraints $project/constraints/$mode.sdc
@@ -17,7 +17,9 @@ if {$mode eq "scan"} {
   set_input_delay -max [expr {0.40 * $scan_period}] {*}$scan_arrival [get_ports scan_en]
 }
 
-# hold at both corners; setup slack at the slow corner limits where buffers may go
+# hold at one corner a session: with both corners loaded the divided clock's early latency comes from the fast
+# corner and its late one from the slow corner, and about 430 buffers went on axi paths that meet hold in
+# either corner alone; the slow session runs last, so setup at the slow corner limits where its buffers go
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -setup_margin 0
 detailed_placement

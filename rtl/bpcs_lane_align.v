@@ -206,7 +206,7 @@ module bpcs_lane_align (
   always @(posedge clk) begin
     if (core_rst) begin
       lane_number <= 3'd0;
-    end else if (number_taken) begin
+    end else if (number_taken & ~drop) begin
       lane_number <= event_number_q;
     end
   end
