@@ -90,15 +90,19 @@ $(FLOW_DIR)/scan_order/scan_order.odb: $(FLOW_DIR)/cts/cts.odb flow/scan_order.t
   flow/clock_tree.tcl $(FLOW_TCL_COMMON)
 	$(call flow_stage,$@,$^,$(OPENROAD_RUN) -log $(FLOW_DIR)/scan_order/scan_order.log flow/scan_order.tcl)
 
-# hold at both corners, in functional and in scan mode
+# hold at the fast then the slow corner, in functional and in scan mode
 hold: $(FLOW_DIR)/hold/hold.odb
 
 $(FLOW_DIR)/hold/hold.odb: $(FLOW_DIR)/scan_order/scan_order.odb flow/hold.tcl constraints/scan.sdc $(FLOW_TCL_COMMON)
 	$(call flow_stage,$@,$^,\
-	  FLOW_MODE=func FLOW_INPUT=$(FLOW_ABS)/scan_order/scan_order.odb FLOW_OUTPUT=$(FLOW_ABS)/hold/hold_func.odb \
-	    $(OPENROAD_RUN) -log $(FLOW_DIR)/hold/hold_func.log flow/hold.tcl \
-	  && FLOW_MODE=scan FLOW_INPUT=$(FLOW_ABS)/hold/hold_func.odb FLOW_OUTPUT=$(FLOW_ABS)/hold/hold.odb \
-	    $(OPENROAD_RUN) -log $(FLOW_DIR)/hold/hold_scan.log flow/hold.tcl)
+	  FLOW_MODE=func FLOW_CORNER=FF FLOW_INPUT=$(FLOW_ABS)/scan_order/scan_order.odb \
+	    FLOW_OUTPUT=$(FLOW_ABS)/hold/hold_func_FF.odb $(OPENROAD_RUN) -log $(FLOW_DIR)/hold/hold_func_FF.log flow/hold.tcl \
+	  && FLOW_MODE=func FLOW_CORNER=SS FLOW_INPUT=$(FLOW_ABS)/hold/hold_func_FF.odb \
+	    FLOW_OUTPUT=$(FLOW_ABS)/hold/hold_func.odb $(OPENROAD_RUN) -log $(FLOW_DIR)/hold/hold_func_SS.log flow/hold.tcl \
+	  && FLOW_MODE=scan FLOW_CORNER=FF FLOW_INPUT=$(FLOW_ABS)/hold/hold_func.odb \
+	    FLOW_OUTPUT=$(FLOW_ABS)/hold/hold_scan_FF.odb $(OPENROAD_RUN) -log $(FLOW_DIR)/hold/hold_scan_FF.log flow/hold.tcl \
+	  && FLOW_MODE=scan FLOW_CORNER=SS FLOW_INPUT=$(FLOW_ABS)/hold/hold_scan_FF.odb \
+	    FLOW_OUTPUT=$(FLOW_ABS)/hold/hold.odb $(OPENROAD_RUN) -log $(FLOW_DIR)/hold/hold_scan_SS.log flow/hold.tcl)
 
 global_route: $(FLOW_DIR)/global_route/global_route.odb
 
@@ -203,3 +207,18 @@ routed-report-bad: $(CLOCK_CHECK_CTS)
 	@mkdir -p $(FLOW_DIR)/report; log=$(FLOW_DIR)/report/routed_bad.log; \
 	if CHECK_DB=$(abspath $<) $(OPENROAD_RUN) scripts/routed_report.tcl > $$log 2>&1; then echo "figures for $<"; exit 1; \
 	else grep -h '^Error' $$log; fi
+
+# hold buffers of the hold stage by the endpoint class they serve, functional step then scan step; the databases
+# are no prerequisites, so that a missing one fails the report instead of starting the flow
+.PHONY: hold-report hold-report-bad
+hold-report:
+	@mkdir -p $(FLOW_DIR)/report; for mode in func scan; do log=$(FLOW_DIR)/report/hold_buffers_$$mode.log; \
+	  HOLD_MODE=$$mode $(OPENROAD_RUN) scripts/hold_buffers.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	  sed -n '/^hold buffers/,/^shift clocks/p' $$log; echo; done
+
+# must fail on the scan step's buffers timed in functional mode, where scan_en has no input delay
+hold-report-bad:
+	@mkdir -p $(FLOW_DIR)/report; log=$(FLOW_DIR)/report/hold_buffers_bad.log; \
+	if HOLD_MODE=func HOLD_DB=$(FLOW_ABS)/hold/hold.odb $(OPENROAD_RUN) scripts/hold_buffers.tcl > $$log 2>&1; then \
+	  echo "classified the scan step's buffers in functional mode"; exit 1; \
+	elif grep -q '^Error: .*cannot classify' $$log; then grep -h '^Error' $$log; else tail -3 $$log; exit 1; fi

@@ -1,0 +1,363 @@
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+
+# one repair step: the database it read and the one it wrote
+set mode [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "func"}]
+if {$mode eq "func"} {
+  set base_database $flow_dir/scan_order/scan_order.odb
+  set repaired_database $flow_dir/hold/hold_func.odb
+} elseif {$mode eq "scan"} {
+  set base_database $flow_dir/hold/hold_func.odb
+  set repaired_database $flow_dir/hold/hold.odb
+} else {
+  error "HOLD_MODE is $mode, expected func or scan"
+}
+if {[info exists ::env(HOLD_BASE_DB)]} {
+  set base_database $::env(HOLD_BASE_DB)
+}
+if {[info exists ::env(HOLD_DB)]} {
+  set repaired_database $::env(HOLD_DB)
+}
+foreach database [list $base_database $repaired_database] {
+  if {![file exists $database]} {
+    error "$database is missing"
+  }
+}
+
+# repair_timing -hold in flow/hold.tcl works to this margin, so an endpoint below it was repaired
+set hold_margin 10
+
+# timing before repair, set up as flow/hold.tcl sets it up so that the slack is the one the repair acted on; note
+# that with both corners in one session the source latency of axi_clk mixes the two corners
+read_technology
+read_libraries_both
+read_db $base_database
+set ::clock_tree_built 1
+read_constraints $project/constraints/$mode.sdc
+set_rc
+set_wire_rc -clock -layer M5
+unset_case_analysis [get_ports scan_en]
+if {$mode eq "scan"} {
+  set_input_delay -min 0 {*}$scan_arrival [get_ports scan_en]
+  set_input_delay -max [expr {0.40 * $scan_period}] {*}$scan_arrival [get_ports scan_en]
+}
+estimate_parasitics -placement
+set base_block [ord::get_db_block]
+
+# endpoint pins by kind
+set memories [list $deskew_memory $histogram_memory]
+set register_pins {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  dict set register_pins [get_full_name $pin] [get_property $pin lib_pin_name]
+}
+
+# the repaired database is read beside the timed one, for its netlist only
+set repaired [odb::dbDatabase_create]
+odb::read_db $repaired $repaired_database
+set repaired_block [[$repaired getChip] getBlock]
+
+# cells the repair added
+set new_cells {}
+set buffers {}
+foreach inst [$repaired_block getInsts] {
+  set name [$inst getName]
+  if {[$base_block findInst $name] ne "NULL"} continue
+  dict set new_cells $name $inst
+  if {[regexp {^hold\d+$} $name]} {
+    dict set buffers $name $inst
+  }
+}
+if {![dict size $buffers]} {
+  error "$repaired_database has no hold buffers that $base_database lacks"
+}
+
+proc buffer_or_inverter {master} {
+  set cell [lindex [get_lib_cells -quiet */$master] 0]
+  if {$cell eq ""} {
+    return 0
+  }
+  expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}
+}
+
+# pins of the base netlist that a new cell drives, through any new buffers and inverters after it
+set sink_cache {}
+proc sinks {inst} {
+  global sink_cache new_cells
+  set name [$inst getName]
+  if {[dict exists $sink_cache $name]} {
+    return [dict get $sink_cache $name]
+  }
+  set master [[$inst getMaster] getName]
+  if {![buffer_or_inverter $master]} {
+    error "$name ($master) was added but is neither a buffer nor an inverter, so the endpoints it delays are unknown"
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    error "$name drives no net"
+  }
+  set net [$output getNet]
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[dict exists $new_cells [$load getName]]} {
+      lappend found {*}[sinks $load]
+    } else {
+      lappend found "[$load getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend found [$bterm getName]
+  }
+  if {![llength $found]} {
+    error "$name reaches no pin of $::base_database"
+  }
+  set found [lsort -unique $found]
+  dict set sink_cache $name $found
+  return $found
+}
+
+# a chain starts at a buffer whose driver is no new cell
+proc chain_root {inst} {
+  global new_cells
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [dict exists $new_cells [[$driver getInst] getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# launch clock arrival at a register clock pin, early edge at one corner
+proc launch_arrival {pin corner clock} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise min]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> path_corner path_clock]
+        && $path_corner eq $corner && $path_clock eq $clock} {
+      lappend found [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  if {![llength $found]} {
+    error "no $clock arrival at [get_full_name $pin] at $corner"
+  }
+  tcl::mathfunc::min {*}$found
+}
+
+# path class by its ends; for a port the launch is the port's own arrival, input delay included, and the
+# uncertainty is net of clock reconvergence pessimism
+proc path_record {path_end} {
+  global memories register_pins
+  set path [$path_end path]
+  set start [get_property $path_end startpoint]
+  set finish [get_property $path_end endpoint]
+  set start_name [get_full_name $start]
+  set finish_name [get_full_name $finish]
+  if {![regexp {^\S+ (\S+) } [$path tag] -> corner]} {
+    error "no corner in the tag of the path to $finish_name"
+  }
+  set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
+  set required [sta::time_sta_ui [$path_end data_required_time]]
+  set hold [sta::time_sta_ui [$path_end margin]]
+  set capture [sta::time_sta_ui [$path_end target_clk_delay]]
+  set from_port [$start is_top_level_port]
+  if {$from_port} {
+    set launch [sta::time_sta_ui [[$path start_path] arrival]]
+  } else {
+    set pins [$path pins]
+    set clock_pin [lindex $pins [expr {[lsearch -exact $pins $start] + 1}]]
+    set launch [launch_arrival $clock_pin $corner [get_name [get_property $path_end startpoint_clock]]]
+  }
+
+  if {[$finish is_top_level_port]} {
+    set class unknown
+  } elseif {[get_property [get_cells -of_objects $finish] ref_name] in $memories} {
+    set class sram_pin
+  } elseif {$from_port} {
+    set class input_port
+  } elseif {![dict exists $register_pins $finish_name]} {
+    set class unknown
+  } elseif {[dict get $register_pins $finish_name] in {SI SE}} {
+    set class shift
+  } else {
+    set class register
+  }
+  if {$class eq "unknown"} {
+    error "the path from $start_name to $finish_name ends on no memory or register data pin"
+  }
+  set clocks "[get_name [get_property $path_end startpoint_clock]]>[get_name [get_property $path_end endpoint_clock]]"
+  dict create start $start_name endpoint $finish_name class $class corner $corner clocks $clocks \
+    slack [sta::time_sta_ui [$path_end slack]] launch $launch capture $capture hold $hold \
+    data [expr {$arrival - $launch}] uncertainty [expr {$required - $capture - $hold}]
+}
+
+# every endpoint below the margin, by its worst path
+set short_endpoints {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                    -slack_max $hold_margin] {
+  set record [path_record $path_end]
+  if {[dict get $record slack] < $hold_margin} {
+    dict set short_endpoints [dict get $record endpoint] $record
+  }
+}
+
+# paths that a buffer's sink pin carries below the margin; where none is, its worst path
+set sink_paths {}
+proc sink_records {name} {
+  global sink_paths short_endpoints hold_margin base_database
+  if {[dict exists $sink_paths $name]} {
+    return [dict get $sink_paths $name]
+  }
+  if {[dict exists $short_endpoints $name]} {
+    set records [list [dict get $short_endpoints $name]]
+  } else {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] != 1} {
+      error "$name is not a pin of $base_database"
+    }
+    set records {}
+    foreach path_end [find_timing_paths -path_delay min -through $pin -group_path_count 1000000 \
+                        -endpoint_path_count 1 -slack_max $hold_margin] {
+      set record [path_record $path_end]
+      if {[dict get $record slack] < $hold_margin} {
+        lappend records $record
+      }
+    }
+    if {![llength $records]} {
+      set worst [find_timing_paths -path_delay min -through $pin]
+      if {![llength $worst]} {
+        error "$name carries no constrained hold path in $::mode mode"
+      }
+      set records [list [path_record [lindex $worst 0]]]
+    }
+  }
+  dict set sink_paths $name $records
+  return $records
+}
+
+# each buffer takes the class of the worst path through the pins it delays
+set classes {input_port sram_pin register shift}
+set buffer_class {}
+set served {}
+set mixed 0
+set over_margin 0
+set chains {}
+foreach name [lsort -dictionary [dict keys $buffers]] {
+  set inst [dict get $buffers $name]
+  set records {}
+  try {
+    foreach sink [sinks $inst] {
+      lappend records {*}[sink_records $sink]
+    }
+  } on error message {
+    error "cannot classify $name: $message"
+  }
+  set worst [lindex [lsort -real -index 0 [lmap record $records {list [dict get $record slack] $record}]] 0 1]
+  set class [dict get $worst class]
+  dict set buffer_class $name $class
+  if {[llength [lsort -unique [lmap record $records {dict get $record class}]]] > 1} {
+    incr mixed
+  }
+  if {[dict get $worst slack] >= $hold_margin} {
+    incr over_margin
+  }
+  foreach record $records {
+    if {[dict get $record slack] < $hold_margin} {
+      dict set served [dict get $record endpoint] 1
+    }
+  }
+  if {[chain_root $inst]} {
+    dict incr chains $class
+  }
+}
+
+proc median {values} {
+  set values [lsort -real $values]
+  set count [llength $values]
+  if {!$count} {
+    return 0.0
+  }
+  expr {($count % 2) ? [lindex $values [expr {$count / 2}]]
+        : ([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}
+}
+
+# counts
+puts "hold buffers $mode: [dict size $buffers] in [tcl::mathop::+ {*}[dict values $chains]] chains,\
+  [file tail $base_database] to [file tail $repaired_database]"
+puts "endpoints below the $hold_margin ps margin before repair: [dict size $short_endpoints],\
+  [dict size $served] of them behind a buffer"
+puts "buffers whose pins carry more than one class: $mixed; buffers with no path below the margin: $over_margin"
+puts [format "%-11s %8s %7s %10s %10s %10s %6s %6s" class buffers chains endpoints worst_ps median_ps at_SS at_FF]
+set examples {}
+foreach class $classes {
+  set buffer_count [llength [lsearch -all -exact [dict values $buffer_class] $class]]
+  set records {}
+  foreach endpoint [dict keys $served] {
+    if {[dict exists $short_endpoints $endpoint] && [dict get $short_endpoints $endpoint class] eq $class} {
+      lappend records [dict get $short_endpoints $endpoint]
+    }
+  }
+  set records [lsort -real -index 0 [lmap record $records {list [dict get $record slack] $record}]]
+  set records [lmap entry $records {lindex $entry 1}]
+  dict set examples $class [lmap record [lrange $records 0 2] {dict get $record endpoint}]
+  set slacks [lmap record $records {dict get $record slack}]
+  set corners [lmap record $records {dict get $record corner}]
+  puts [format "%-11s %8d %7d %10d %10.1f %10.1f %6d %6d" $class $buffer_count \
+    [expr {[dict exists $chains $class] ? [dict get $chains $class] : 0}] [llength $records] \
+    [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : 0.0}] [median $slacks] \
+    [llength [lsearch -all -exact $corners SS]] [llength [lsearch -all -exact $corners FF]]]
+  dict set class_records $class $records
+}
+
+# cause: what the required time holds above the arrival, by median over the class's endpoints
+puts ""
+puts [format "%-11s %9s %10s %8s %8s %14s %11s %11s" class launch_ps capture_ps data_ps hold_ps uncertainty_ps \
+  skew_larger hold_larger]
+foreach class $classes {
+  set records [dict get $class_records $class]
+  if {![llength $records]} continue
+  set by_skew 0
+  set by_hold 0
+  foreach record $records {
+    if {[dict get $record capture] - [dict get $record launch] > [dict get $record hold]} {
+      incr by_skew
+    } else {
+      incr by_hold
+    }
+  }
+  set figures {}
+  foreach key {launch capture data hold uncertainty} {
+    lappend figures [median [lmap record $records {dict get $record $key}]]
+  }
+  puts [format "%-11s %9.1f %10.1f %8.1f %8.1f %14.1f %11d %11d" $class {*}$figures $by_skew $by_hold]
+}
+
+# launch and capture clocks
+puts ""
+foreach class $classes {
+  set pairs {}
+  foreach record [dict get $class_records $class] {
+    dict incr pairs [dict get $record clocks]
+  }
+  puts "$class clocks: [join [lmap {pair count} $pairs {list $pair $count}] {, }]"
+}
+
+# example paths before repair, the worst of each class
+foreach class $classes {
+  set endpoints [dict get $examples $class]
+  if {![llength $endpoints]} continue
+  set worst [dict get $short_endpoints [lindex $endpoints 0]]
+  puts [format "\n%s, worst endpoint: launch %.1f, data %.1f, capture %.1f, hold %.1f ps at %s" $class \
+    {*}[lmap key {launch data capture hold corner} {dict get $worst $key}]]
+  report_checks -path_delay min -to [get_pins $endpoints] -group_path_count 3 -endpoint_path_count 1 \
+    -format summary -digits 1
+  report_checks -path_delay min -to [get_pins [lindex $endpoints 0]] -format full -digits 1
+}
