@@ -540,6 +540,88 @@ and final_ack_timeout. hist_swap swaps the histogram banks while no training
 run is busy and is ignored during a run. The bank that then collects is
 cleared, and hist_clear_busy is high from the pulse until that clear has ended.
 
+Lock status
+-----------
+
+A lane's bit of lane_locked (STATUS[7:0]) means that one marker with a valid
+lane number has been found on that virtual lane. The lock bit and the lane's
+field of LANE_MAP change in the same cycle. The lane's bit of searching
+(STATUS[23:16]) falls one cycle after the lock bit rises, because its searcher
+is given the next lane in the cycle in which the lock bit rises.
+``lanes_ready`` (STATUS[8]) rises one cycle after the last lock bit. A STATUS
+read returns these bits as they are in the core cycle that ends at the
+``axi_clk`` edge at which RVALID rises. The lock time after a core reset, a
+relock and lock_enable is given in *Batam-PCS specification*, section Lock
+control.
+
+Lock does not show that AM_PERIOD matches the line, and deskew release shows it
+except in the cases at the end of this section. A lane's first hit is the marker that its aligner expects AM_PERIOD words after
+the marker it locked on, so deskew_released and ``cw_aligned`` rise only once
+every lane has a marker at that place.
+
+With a wrong AM_PERIOD every lane locks and loses lock in turn. Let T be
+LOSS_THRESHOLD (0 acting as 1), and count words at 100% ``gb_valid``. A lane v
+that locks on a marker whose last common bit is on ``gb_`` in cycle c behaves
+as follows:
+
+- Its lock bit is high from cycle c + 10.
+- The markers it expects at c + j x AM_PERIOD (j from 1 to T) fall in
+  scrambled data and miss. Each raises MISS_COUNT[v] by one from cycle
+  c + j x AM_PERIOD + 10.
+- The lock bit falls with the T-th miss, in cycle c + T x AM_PERIOD + 10.
+  Every lock therefore lasts exactly T x AM_PERIOD cycles and adds exactly T
+  to MISS_COUNT[v].
+- The lane is searched again from that cycle, or from the next cycle in which
+  a searcher is released if none is free. It relocks on its first marker whose
+  last common bit is on ``gb_`` two or more cycles after the search restarts.
+
+With a value one codeword pair (85 words) longer than the line's period, a lane
+that finds a free searcher relocks T + 1 line periods after its previous lock,
+as long as 85 x T + 12 words fit in one line period. With a value one pair
+shorter it relocks T line periods after it. With eight searchers every lane
+finds a free searcher at its loss, and for T = 3 each lane cycles as in the
+table.
+
+.. table:: Lock and loss of each lane with a wrong AM_PERIOD, LOSS_THRESHOLD 3
+
+   ===========  =========  ===================  ====================  ==================
+   line period  AM_PERIOD  lock and loss cycle  lock bit high         MISS_COUNT[v]
+   ===========  =========  ===================  ====================  ==================
+   87,040       87,125     348,160 (4 periods)  261,375 (75.1%)       3 per 4 periods
+   87,040       86,955     261,120 (3 periods)  260,865 (99.9%)       3 per 3 periods
+   510          595        2,040 (4 periods)    1,785 (87.5%)         3 per 4 periods
+   595          510        1,785 (3 periods)    1,530 (85.7%)         3 per 3 periods
+   ===========  =========  ===================  ====================  ==================
+
+The figures are in lane words, and the periods are line periods. The rest of
+the block shows the following with any number of searchers:
+
+- ``lanes_ready`` is high only while all eight lock bits are high, from one
+  cycle after the last rises to one cycle after the first falls. When every
+  lane locks on one marker group whose markers spread over D words, it is high
+  for T x AM_PERIOD - D cycles of each lock and loss cycle.
+- Deskew arms whenever ``lanes_ready`` rises, but no lane ever has a hit flag
+  and no lane writes. deskew_released, ``cw_valid`` and ``cw_aligned`` stay
+  low, and OVERFLOW and SKEW stay 0.
+- LANE_MAP holds the true lane numbers, because every lock reads them from a
+  true marker.
+
+With fewer than eight searchers all lanes lose lock within their skew of each
+other, and a lane that finds every searcher busy waits for the next lock of
+another lane. If its marker passes before it has a searcher, it relocks one
+line period later than above and stays that far behind the other lanes. Each
+of its locks still lasts T x AM_PERIOD cycles and adds T to its MISS_COUNT.
+
+Where some multiple j x AM_PERIOD with j at most T is a whole number of line
+periods, the j-th expected marker is a true one and clears the run of misses.
+The lanes then never lose lock, MISS_COUNT rises by j - 1 every j x AM_PERIOD
+words, and deskew releases on the true markers. This happens at half the line's
+period with T of 2 or more (AM_PERIOD 43,520, one miss per line period) and at
+short simulation periods (line 510, AM_PERIOD 595 and T of 6 or more, five
+misses every seven line periods). A whole multiple of the line's period (such as
+174,080) checks only every second marker and shows no miss at all. A
+MISS_COUNT that rises while deskew_released stays high shows such a setting.
+
 
 Requests that meet
 ==================
@@ -596,8 +678,11 @@ Requests that meet
        request accepted before it
      - Protocol error, as above.
    * - AM_PERIOD changed while lanes are locked
-     - The next markers miss, the lanes lose lock after LOSS_THRESHOLD
-       markers and relock at the new period.
+     - Each lane checks the marker it is already counting down to at the old
+       spacing and later ones at the new. A lane whose markers then miss loses
+       lock after LOSS_THRESHOLD of them and searches again. It keeps its next
+       lock if the new value matches the line, and otherwise behaves as given
+       in *Lock status*.
 
 
 Resets

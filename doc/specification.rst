@@ -235,27 +235,94 @@ Lock control
 In each cycle the lowest-numbered free searcher is given the lowest-numbered
 unlocked virtual lane that no searcher holds. One searcher is given a lane per
 cycle, so after a reset searcher s starts s cycles after searcher 0. A searcher
-whose lane has just locked counts as free in that cycle. When the searcher
-commits, the lane number is read from the UM bytes of the same marker. An
-invalid number drops the commit and the search goes on. After a commit the
-searcher stays with the lane for one marker period. If a common-marker match is
-found at the expected word and its UM bytes give the same valid number, the
-lane is locked and the searcher is released. Otherwise, after a missed marker
-or a near match at a wrong place, the same searcher searches the same lane
-again.
+given a lane in cycle c clears its window in cycle c + 1 and ignores a match in
+that cycle. It first sees a marker whose last common bit is in the third lane
+word on ``gb_`` from cycle c on.
 
-A searcher's clock is gated whenever it is not searching, which includes the
-marker period after a commit. When it starts again it refills its window, and a
-match in its first cycle is ignored. A commit that is dropped for an invalid lane
-number, as after a near match in the data, therefore stops the search of that
-lane for about ten words, and a marker that passes in that time is not seen.
+After a commit the searcher's clock is gated, and the aligner reads the lane
+number from the UM bytes of the commit marker. UM5 ends two words after the
+common bytes, so the number is known six cycles after the commit. If it is
+valid, the lane locks. Its lock bit and its lane number are written at the same
+clock edge, so LANE_MAP never holds an old number while the lane shows locked.
+In the first cycle with the lock bit high the searcher counts as free and can
+be given the next lane. If the number is invalid, the commit is dropped, the
+lane returns to unlocked at that edge and the same searcher searches it again.
+A searcher is thus held by a lane only from its commit to the number check,
+never for a marker period.
 
-With eight searchers every lane locks within 2 x AM_PERIOD + 20 lane words of
-the search start, and with four within 4 x AM_PERIOD + 20 lane words. The 20
-words cover a marker that passes just as the search starts, the refill of the
-window and the pipeline. Each missed marker, and each near match that hides a
-marker as above, can add one marker period. The search starts when
-the core reset ends, at relock and when lock_enable rises.
+Lock is not declared at the commit itself, because the lock bit would then rise
+six cycles before the lane number is known. A near match in scrambled data (five
+of six common bytes at one of 32 offsets) comes about 1.5e-5 times per lane and
+marker period, and each would lock a false lane for LOSS_THRESHOLD periods. With
+the number check a false lock also needs five of six lane bytes of one of the
+eight lanes. That is about 7e-16 per lane and period at the reset period (32
+offsets x 87,040 words x 6 x 2^-40 for the common bytes, times 8 x 6 x 2^-40 for
+the lane bytes), and the missed markers that follow at the expected words end
+such a lock. One marker with a valid number is enough, so lock does not show
+that AM_PERIOD matches the line. Deskew release shows it in most cases, because
+deskew starts only at a later marker that the aligner finds at its expected
+word. It does not when a multiple of AM_PERIOD up to LOSS_THRESHOLD periods is a
+whole number of line periods (half the line's period, for example): the lanes
+then stay locked, deskew releases, and MISS_COUNT rises at every line period.
+The interface document gives each case, and software that sets AM_PERIOD reads
+MISS_COUNT after release to find it.
+
+At 100% ``gb_valid`` a dropped commit restarts the search of its lane ten
+cycles after the near match's last common bit was on ``gb_``. A marker whose
+last common bit is in one of the 11 lane words after that of the near match is
+therefore not seen.
+
+The search starts in cycle S, whose ``gb_`` word is word 0, and searcher 0 is
+given lane 0 in cycle S + 1. S is the following cycle:
+
+- After the core reset, the first cycle out of reset, which begins at the
+  fourth rising edge of ``clk`` after ``rst_n`` rises (the fifth if the
+  synchronizer misses the first edge). lock_enable must be 1.
+- After relock, the cycle after the relock pulse in the core. It begins at the
+  second ``clk`` edge after the ``axi_clk`` edge at which BVALID of the CTRL
+  write rises.
+- After lock_enable rises, the first cycle with lock_enable at 1. It begins at
+  the ``axi_clk`` edge at which BVALID of the CTRL write rises.
+
+Lock time is counted in lane words from word 0, which at 100% ``gb_valid`` are
+cycles. A lane locks within k x AM_PERIOD + N words when its bit of
+``lane_locked`` (STATUS[7:0]) is high in cycle S + k x AM_PERIOD + N. Marker
+periods count only words with ``gb_valid`` high, and each cycle without
+``gb_valid`` between S and the lock adds one cycle to the bound.
+
+.. table:: Lock time of every lane
+
+   =========  ====================  =============
+   searchers  bound                 requirement
+   =========  ====================  =============
+   8          AM_PERIOD + 19        2 x AM_PERIOD
+   6          2 x AM_PERIOD + 24
+   4          2 x AM_PERIOD + 26    4 x AM_PERIOD
+   =========  ====================  =============
+
+The bounds are exact, and each is reached when markers pass just as the
+searchers start. A lane's lock bit rises ten cycles after the last common bit
+of its marker was on ``gb_``, one cycle each for the input register, the
+window, the compare and the commit, four for the aligned words up to UM5 and
+two for the number check and the lock state. Searcher s is given its lane in
+cycle S + 1 + s and first sees a marker that ends in word s + 3. If a marker
+ends in word s + 2, the next one locks the lane in cycle S + AM_PERIOD + s + 12,
+which for searcher 7 gives the bound at eight searchers. With fewer searchers
+the lane of searcher s releases it by cycle S + AM_PERIOD + s + 12, and one
+lane is given per cycle, so the i-th waiting lane has a searcher by cycle
+S + AM_PERIOD + 11 + i. If its own marker has just passed, it locks by cycle
+S + 2 x AM_PERIOD + 22 + i. The bound with fewer than eight searchers is thus
+2 x AM_PERIOD + 30 - NUM_SEARCHERS. It is reached when the marker of the lane
+of searcher s ends in word s + 2 and that of the last waiting lane in word
+20 - NUM_SEARCHERS, a skew of 12 words at six searchers and 14 at four. A
+larger skew only spreads the releases and delays no grant beyond the above, so
+the bounds hold for every skew within the limit.
+
+With eight searchers the bound lies AM_PERIOD - 19 words (87,021 at the reset
+period) inside the two periods required, and with four it lies
+2 x AM_PERIOD - 26 words (174,054) inside the four required. Six searchers
+also lock inside four periods. Each marker lost to errors, and each dropped
+commit that hides a marker, can add one marker period.
 
 A locked lane loses lock after LOSS_THRESHOLD consecutive missed markers (see
 *Lane aligner*). A good marker clears the run. A lost lane returns to search.
@@ -270,7 +337,10 @@ Lane aligner
 
 The aligner's copy of the lane data is delayed by the compare depth, so the
 first word it shifts by a new offset is the marker word itself and nothing is
-replayed. After lock it checks every marker at its expected word. A marker is
+replayed. At a commit it takes the offset, counts AM_PERIOD words from the
+marker to the next expected one and checks the lane number of the commit
+marker, which decides lock. After lock it checks every marker at its expected
+word. A marker is
 good when it has a common-marker match and its UM bytes give the lane number
 held for that lane, both with one byte of tolerance. Anything else counts as a
 missed marker, including an invalid number and a valid number that differs from
@@ -286,7 +356,9 @@ after LOSS_THRESHOLD markers and relock with their new numbers.
 
 Toward deskew the aligner gives, per virtual lane, the aligned word, a marker
 flag for the word and a hit flag one cycle ahead of it. The hit flag is set
-when a locked lane's common bytes match at the expected word.
+when a locked lane's common bytes match at the expected word. The commit marker
+sets no hit flag, so a lane's first hit is the marker it expects one period
+after the commit marker, and deskew release needs such a marker in every lane.
 
 Deskew and its memory
 ---------------------
@@ -839,14 +911,22 @@ and the hold-offs, timeouts and status matching of the training sequencer.
      - size
      - what it checks
    * - deskew
-     - 2 lanes, 1 searcher, marker period 20 words, skew limit 8 words, 2 SRAM
-       entries of 2 words, 2 write pairs and 2 read pairs, loss threshold 2
-     - With any ``gb_valid`` pattern, missed markers and near matches at any
-       time and any skew up to the period less the limit, in either direction:
-       one searcher per lane, locked lanes on the true boundary, words read in
-       order and in lockstep, both lanes released on the same marker group, no
-       word lost, no overflow within the skew limit without a missed marker,
-       release by the second marker group, and no deadlock
+     - 2 lanes, 1 searcher, marker period 20 words, skew limit 8 words, lane
+       number known 6 words after the commit, search blind for 2 words after
+       a grant and for 11 words after a near match whose commit is dropped, 2
+       SRAM entries of 2 words, 2 write pairs and 2 read pairs, loss
+       threshold 2
+     - With any ``gb_valid`` pattern, missed markers, near matches in the data
+       of the searched lane, either outcome of every lane-number check, and any
+       skew up to the period less the limit in either direction: one searcher
+       per lane, released at lock and kept after a dropped commit, every lock
+       on a true marker on the true boundary, a false lock (a near match with a
+       valid number) never writing or releasing, writes started only at true
+       markers, words read in order and in lockstep, both lanes released on the
+       same marker group, no word lost, no overflow within the skew limit
+       without a missed marker, release by the second marker group when no
+       marker is missed and no lane is falsely locked, and no deadlock, which
+       also shows that every false lock ends
    * - training
      - 2 PMA lanes, 3 presets, scores 0, 1 and worst, 2 statuses in flight per
        lane, up to 2 core resets
@@ -856,15 +936,58 @@ and the hold-offs, timeouts and status matching of the training sequencer.
        answer, every unexpected status counted, the best preset requested at
        the end, and that training always finishes
 
+Both models pass. The figures are from ``make model`` with 4 threads and the
+generated C compiled at -O2, and the run time includes the liveness proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - model
+     - states
+     - rules fired
+     - run time
+   * - deskew
+     - 3,941,575
+     - 8,412,821
+     - 94 s
+   * - training
+     - 169,008
+     - 771,094
+     - 1 s
+
+``make -C formal/murphi mutants`` runs each model with one rule broken, and a
+variant that no property catches fails the target.
+
+The deskew model follows the lock rule of *Lock control*. A commit is taken on
+a marker word or on a near match in the data of the searched lane, never on a
+marker word that is missed. The outcome of the lane-number check is chosen
+freely in the word in which the check ends, so a true marker can fail it (its
+lane bytes hit) and a near match can pass it. A near match that passes is the
+false lock. The model tracks it in a field of its own, and the boundary
+property is stated for locks on true markers only. The hit flag is modelled as
+the aligner's marker check at the lane's own expected word, so a false lane
+never starts a write. The count of groups toward the second-group release
+restarts while a lane is falsely locked, because no release can come then.
+The blind words are taken from the RTL at 100% ``gb_valid``, so in the model's
+period of 20 words a dropped commit hides more than half of the period. Two
+false locks at once are left out to keep the run short, because neither lane
+would write.
+
 The models leave out the following:
 
 - Deskew: 8 lanes and 4 to 8 searchers, so contention between searchers, the
-  crossbar, the output stage and the lane numbers (``lanes_ready`` is both
-  lanes locked), the pipeline before the aligned word and the one-cycle
-  look-ahead of the hit flag (folded into one cycle), the searcher's compare
-  and window (a commit happens at a marker word, or at a near match on the
-  lane that the searcher holds), a skew that changes during a run, relock,
-  lock_enable, count_clear, the SKEW register, and sizes beyond those above.
+  crossbar, the output stage and the lane numbers (a check gives only valid or
+  invalid, and ``lanes_ready`` is both lanes locked, with no test of distinct
+  numbers), the lock-time bounds, the pipeline before the aligned word and the
+  one-cycle look-ahead of the hit flag (folded into one cycle), the searcher's
+  compare and window (a commit happens at a marker word, or at a near match on
+  the lane that the searcher holds, and a refill is a count of blind words), a
+  marker after lock whose common bytes match but whose lane number fails (the
+  RTL counts it as missed and still sets the hit flag), a second false lock while one is held, a near match at the
+  expected word of a false lock, the exact count of markers after which a false
+  lock ends, a skew that changes during a run, relock, lock_enable,
+  count_clear, the SKEW register, and sizes beyond those above.
 - Training: histograms (scores are abstract), the settling time, bank clear
   and swap as separate steps, counted timeouts and hold-offs (a timeout may
   fire at any time while waiting, and a hold-off ends when the partner owes

@@ -126,7 +126,7 @@ def random_link(rng, period, periods, cm_words, offsets=None, lane_map=None):
 def base_case(rng):
     link = random_link(rng, PERIOD, 3, [rng.randrange(4, 31) for _ in range(model.LANES)])
     check_markers(link)
-    write_link("base", link, 2)
+    write_link("base", link, 1)
     return link
 
 
@@ -138,7 +138,7 @@ def skew_case(rng, name, skews, seed):
     assert link.skews() == skews
     notes = tolerated_errors(link, seed)
     check_markers(link)
-    write_link(name, link, 2, notes)
+    write_link(name, link, 1, notes)
 
 
 def latency_cases(rng):
@@ -159,7 +159,7 @@ def latency_cases(rng):
             assert max(link.skews()) == skew
             assert all(link.offset(v) == offset for v in range(model.LANES) if link.skews()[v] == 0)
             check_markers(link)
-            write_link(f"latency_o{offset}_s{skew}", link, 2)
+            write_link(f"latency_o{offset}_s{skew}", link, 1)
 
 
 def missed_case(rng):
@@ -173,7 +173,7 @@ def missed_case(rng):
     link.flip_byte(link.lane_map[first], 0, 1, 0x10)
     link.flip_byte(link.lane_map[first], 0, 4, 0x81)
     check_markers(link, missing=[(first, 0)])
-    write_link("missed", link, 3, [f"missed_lane {first}"], release_periods=3)
+    write_link("missed", link, 2, [f"missed_lane {first}"], release_periods=3)
 
 
 def overflow_case(rng):
@@ -184,7 +184,7 @@ def overflow_case(rng):
     link = random_link(rng, period, 2, cm_words)
     assert link.skews()[virtual] >= 270 > model.SKEW_LIMIT
     check_markers(link)
-    write_link("overflow", link, 2, [f"overflow_lane {virtual}"], codewords=False)
+    write_link("overflow", link, 1, [f"overflow_lane {virtual}"], codewords=False)
 
 
 # near matches at a virtual-lane bit offset: three right common bytes (low or high half) or four,
@@ -243,7 +243,7 @@ def marker_error_case(rng):
     notes += tolerated_errors(link, 1193, [(v, groups[v], positions[v]) for v in range(model.LANES)])
     near = near_matches(link, rng)
     check_markers(link, near_expected=near)
-    write_link("marker_errors", link, 2, notes)
+    write_link("marker_errors", link, 1, notes)
 
 
 def slip_case(rng):
@@ -259,7 +259,7 @@ def slip_case(rng):
     extra = ["after_lane_map " + " ".join(str(n) for n in after.lane_map),
              f"after_latest_word {after.latest_word()}",
              "after_skew " + " ".join(str(s) for s in after.skews())]
-    write_link("slip", link, 2, extra)
+    write_link("slip", link, 1, extra)
 
     # the same words with PMA lane 0 two bits earlier, to switch to at the slip
     words = link.gearbox_words(slip_bits=2)

@@ -54,6 +54,9 @@ mutants:
 	$(call mutant,deskew,deskew_bypass_with_entries,s/^  if lane\[v\].memory_fill = 0 then$$/  if true then/)
 	$(call mutant,deskew,deskew_bypass_past_read,s/^  if lane\[v\].read_pending then$$/  if lane[v].read_pending \& lane[v].memory_fill > 0 then/)
 	$(call mutant,deskew,deskew_read_room_one_word,s/lane\[v\].read_pairs.count <= PAIR_WORDS - 2;/lane[v].read_pairs.count <= PAIR_WORDS - 1;/)
+	$(call mutant,deskew,deskew_false_lock_writes,s/^        hit\[v\] := marker\[v\] & position(v) = lane\[v\].boundary;$$/        hit[v] := marker[v];/)
+	$(call mutant,deskew,deskew_searcher_kept_at_lock,s/^            searcher := LANES;$$//)
+	$(call mutant,deskew,deskew_searcher_freed_at_commit,s/^            lane\[v\].source := MARKER;$$/&\n            searcher := LANES;/)
 
 force:
 

@@ -7,6 +7,9 @@ const
   PAIR_WORDS : 4;
   LOSS_THRESHOLD : 2;
   MARKERS_TO_RELEASE : 2;
+  START_WORDS : 2;
+  CHECK_WORDS : 6;
+  REFILL_WORDS : 5;
 
 type
   lane_t : 0..LANES-1;
@@ -19,7 +22,8 @@ type
   pair_fill_t : 0..PAIR_WORDS;
   fill_t : 0..SKEW_LIMIT+1;
 
-  lock_t : enum { UNLOCKED, SEARCH, VERIFY, LOCKED };
+  lock_t : enum { UNLOCKED, REFILL, SEARCH, CHECK, LOCKED };
+  source_t : enum { MARKER, DATA };
 
   -- words carry their place in two marker periods, marker words are 0 and PERIOD
   words_t : record
@@ -29,8 +33,12 @@ type
 
   lane_state_t : record
     lock : lock_t;
+    words_left : 1..CHECK_WORDS;
     boundary : position_t;
     misses : 0..LOSS_THRESHOLD-1;
+
+    -- model only: DATA marks a commit on a near match, and a lock from one is false
+    source : source_t;
 
     writing : boolean;
     seen : boolean;
@@ -81,6 +89,11 @@ end;
 function lanes_ready() : boolean;
 begin
   return forall v : lane_t do lane[v].lock = LOCKED end;
+end;
+
+function false_lock() : boolean;
+begin
+  return exists v : lane_t do lane[v].lock = LOCKED & lane[v].source = DATA end;
 end;
 
 function stored(v : lane_t) : 0..PAIR_WORDS*2+ENTRIES*2+2;
@@ -199,7 +212,9 @@ ruleset offset : stream_t do
     searcher := LANES;
     for v : lane_t do
       lane[v].lock := UNLOCKED;
+      undefine lane[v].words_left;
       undefine lane[v].boundary;
+      undefine lane[v].source;
       lane[v].misses := 0;
       lane[v].overflow := false;
     end;
@@ -209,16 +224,24 @@ ruleset offset : stream_t do
   end;
 end;
 
-ruleset valid : boolean; miss0 : boolean; miss1 : boolean; near_match : boolean do
+-- one word or idle cycle, with its events: a marker whose common bytes fail,
+-- a near match in data on the searched lane, and the outcome of a lane-number
+-- check that ends in this word
+ruleset valid : boolean; miss0 : boolean; miss1 : boolean; near_match : boolean; number : boolean do
   rule "cycle"
-    (valid | !(miss0 | miss1 | near_match))
+    (valid | !(miss0 | miss1 | near_match | !number))
     & (miss0 -> position(0) = 0)
     & (miss1 -> position(1) = 0)
-    & (near_match -> searcher < LANES)
+    & (near_match -> exists v : lane_t do lane[v].lock = SEARCH & position(v) != 0 end)
+    & (!number -> exists v : lane_t do lane[v].lock = CHECK & lane[v].words_left = 1 end)
+    -- a second false lock while one is held is left out to keep the run short,
+    -- since neither lane would ever write
+    & !(number & false_lock() & exists v : lane_t do lane[v].lock = CHECK & lane[v].words_left = 1 & lane[v].source = DATA end)
   ==>
   var
     armed : boolean;
     marker : array [lane_t] of boolean;
+    hit : array [lane_t] of boolean;
     missed : boolean;
     value : stream_t;
   begin
@@ -229,40 +252,63 @@ ruleset valid : boolean; miss0 : boolean; miss1 : boolean; near_match : boolean 
       if valid & position(v) = 0 & !marker[v] then
         missed := true;
       end;
+
+      -- hit flag only at the lane's own expected word
+      hit[v] := false;
+      if lane[v].lock = LOCKED then
+        hit[v] := marker[v] & position(v) = lane[v].boundary;
+      end;
     end;
 
     -- lock and alignment
     if valid then
       for v : lane_t do
         switch lane[v].lock
+        case REFILL:
+          -- blind while the searcher's window refills
+          if lane[v].words_left = 1 then
+            lane[v].lock := SEARCH;
+            undefine lane[v].words_left;
+          else
+            lane[v].words_left := lane[v].words_left - 1;
+          end;
         case SEARCH:
           if marker[v] then
+            lane[v].lock := CHECK;
+            lane[v].words_left := CHECK_WORDS;
             lane[v].boundary := 0;
-            lane[v].lock := VERIFY;
-          elsif near_match & searcher = v then
+            lane[v].source := MARKER;
+          elsif near_match then
+            lane[v].lock := CHECK;
+            lane[v].words_left := CHECK_WORDS;
             lane[v].boundary := position(v);
-            lane[v].lock := VERIFY;
+            lane[v].source := DATA;
           end;
-        case VERIFY:
-          if position(v) = lane[v].boundary & lane[v].boundary != 0 then
-            lane[v].lock := SEARCH;
+        case CHECK:
+          -- a valid number on a near match is the rare false lock, and a
+          -- true marker can fail the check when its lane bytes are hit
+          if lane[v].words_left > 1 then
+            lane[v].words_left := lane[v].words_left - 1;
+          elsif number then
+            lane[v].lock := LOCKED;
+            undefine lane[v].words_left;
+            searcher := LANES;
+          else
+            lane[v].lock := REFILL;
+            lane[v].words_left := REFILL_WORDS;
             undefine lane[v].boundary;
-          elsif position(v) = lane[v].boundary then
-            if marker[v] then
-              lane[v].lock := LOCKED;
-              searcher := LANES;
-            else
-              lane[v].lock := SEARCH;
-              undefine lane[v].boundary;
-            end;
+            undefine lane[v].source;
           end;
         case LOCKED:
+          -- a false lock sees no marker at its boundary, so it ends after
+          -- LOSS_THRESHOLD markers
           if position(v) = lane[v].boundary then
-            if marker[v] then
+            if hit[v] then
               lane[v].misses := 0;
             elsif lane[v].misses = LOSS_THRESHOLD-1 then
               lane[v].lock := UNLOCKED;
               undefine lane[v].boundary;
+              undefine lane[v].source;
               lane[v].misses := 0;
             else
               lane[v].misses := lane[v].misses + 1;
@@ -289,7 +335,7 @@ ruleset valid : boolean; miss0 : boolean; miss1 : boolean; near_match : boolean 
 
       if valid & !released then
         for v : lane_t do
-          if marker[v] then
+          if hit[v] then
             clear_storage(v);
             lane[v].fill := 0;
             lane[v].group := stream(v);
@@ -305,9 +351,12 @@ ruleset valid : boolean; miss0 : boolean; miss1 : boolean; near_match : boolean 
           end;
         end;
 
+        -- model only: groups since arming with no missed marker and no false lock
         if missed then
           markers_since_armed := 0;
           missed_while_armed := true;
+        elsif false_lock() then
+          markers_since_armed := 0;
         elsif marker[0] & markers_since_armed < MARKERS_TO_RELEASE then
           markers_since_armed := markers_since_armed + 1;
         end;
@@ -341,12 +390,13 @@ ruleset valid : boolean; miss0 : boolean; miss1 : boolean; near_match : boolean 
       end;
     end;
 
-    -- a free searcher takes the lowest unlocked lane
+    -- a free searcher takes the lowest unlocked lane, in the cycle of a lock too
     if searcher = LANES then
       for v : lane_t do
         if searcher = LANES & lane[v].lock = UNLOCKED then
           searcher := v;
-          lane[v].lock := SEARCH;
+          lane[v].lock := REFILL;
+          lane[v].words_left := START_WORDS;
         end;
       end;
     end;
@@ -361,17 +411,29 @@ end;
 
 invariant "one searcher per lane"
   forall v : lane_t do
-    (lane[v].lock = SEARCH | lane[v].lock = VERIFY) = (searcher = v)
+    (lane[v].lock = REFILL | lane[v].lock = SEARCH | lane[v].lock = CHECK) = (searcher = v)
   end;
 
 invariant "boundary held only by committed lanes"
   forall v : lane_t do
-    isundefined(lane[v].boundary) = (lane[v].lock = UNLOCKED | lane[v].lock = SEARCH)
+    isundefined(lane[v].boundary) = (lane[v].lock = UNLOCKED | lane[v].lock = REFILL | lane[v].lock = SEARCH)
+    & isundefined(lane[v].source) = isundefined(lane[v].boundary)
+    & isundefined(lane[v].words_left) = !(lane[v].lock = REFILL | lane[v].lock = CHECK)
   end;
 
-invariant "locked lanes have the true boundary"
+invariant "true locks have the true boundary"
   forall v : lane_t do
-    lane[v].lock = LOCKED -> lane[v].boundary = 0
+    (lane[v].lock = LOCKED & lane[v].source = MARKER) -> lane[v].boundary = 0
+  end;
+
+invariant "a false lock never writes or releases"
+  forall v : lane_t do
+    (lane[v].lock = LOCKED & lane[v].source = DATA) -> (!lane[v].writing & !released)
+  end;
+
+invariant "writes start at true markers"
+  forall v : lane_t do
+    lane[v].writing -> lane[v].group % PERIOD = 0
   end;
 
 -- data and order
@@ -423,3 +485,11 @@ cover "read in flight after release"
 
 cover "overflow"
   exists v : lane_t do lane[v].overflow end;
+
+cover "marker hidden by a near match"
+  exists v : lane_t do
+    lane[v].lock = CHECK & lane[v].source = DATA & position(v) = 0
+  end;
+
+cover "false lock with deskew armed"
+  lanes_ready() & false_lock();
