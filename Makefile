@@ -14,7 +14,7 @@ BENCH := tb/batam_pcs_tb.sv
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 PERIOD_NS := 1.041667
 
-.PHONY: all test lint bench bench4 cases model signoff-function early check-floorplan signoff signoff-run clean \
+.PHONY: all test lint bench bench4 bench-lock-bad lock-time lock-time-bad cases model signoff-function early check-floorplan signoff signoff-run clean \
   scan-shift scan-shift-bad four-state four-state-netlist four-state-bad
 
 all: test
@@ -43,6 +43,36 @@ bench: $(BUILD)/bench/s$(SEARCHERS)/Vbatam_pcs_tb
 # the smallest accepted searcher count locks within four marker periods
 bench4: $(BUILD)/bench/s4/Vbatam_pcs_tb
 	python3 scripts/run_bench.py --binary $< --period-ns $(PERIOD_NS) --extra +searchers=4 $(BENCH_RUNS)
+
+# the bench's lock-cycle check must fail when it expects every lock one cycle earlier
+bench-lock-bad: $(BUILD)/bench/s4/Vbatam_pcs_tb
+	timeout 300 $< +test=latency +searchers=4 +period_ns=$(PERIOD_NS) +lock_offset=-1 > $(<D)/lock_offset.log 2>&1
+	if grep -q '^BENCH PASS' $(<D)/lock_offset.log; then echo "bench passed with every lock expected one cycle earlier"; exit 1; fi
+	grep -m 1 'unlocked, against its first lock predicted in cycle' $(<D)/lock_offset.log
+
+# lock-time unit testbench of lock control at eight, six and four searchers
+LOCK_TIME_SOURCES := tb/lock_time_tb.sv rtl/bpcs_lock_ctrl.v rtl/bpcs_am_search.v rtl/bpcs_lane_align.v \
+  rtl/bpcs_clock_gate.v tb/models/asap7_cells.v
+
+$(BUILD)/lock_time/s%/lock_time_tb: $(LOCK_TIME_SOURCES)
+	mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module lock_time_tb -GSEARCHERS=$* \
+	  -Mdir $(@D) -o lock_time_tb $^ > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+lock-time: $(BUILD)/lock_time/s8/lock_time_tb $(BUILD)/lock_time/s6/lock_time_tb $(BUILD)/lock_time/s4/lock_time_tb
+	failed=""
+	for binary in $^; do
+	  timeout 300 $$binary > $$binary.log 2>&1
+	  grep '^LOCK TIME' $$binary.log
+	  grep -q '^LOCK TIME PASS' $$binary.log && ! grep -q 'LOCK TIME FAIL' $$binary.log || failed="$$failed $$binary"
+	done
+	if [ -n "$$failed" ]; then echo "lock-time failed:$$failed"; exit 1; fi
+
+# the lock-time check must fail with the bound one word short
+lock-time-bad: $(BUILD)/lock_time/s8/lock_time_tb
+	timeout 300 $< +bound_adjust=-1 > $<.bound_short.log 2>&1
+	if grep -q '^LOCK TIME PASS' $<.bound_short.log; then echo "lock-time passed with the bound one word short"; exit 1; fi
+	grep -m 1 'locked 529 words after the search start, bound 528' $<.bound_short.log
 
 cases:
 	python3 model/gen_cases.py
@@ -89,7 +119,7 @@ four-state-bad:
 
 # the whole sign-off run on the routed design, then the project's own checks; every check runs, and any
 # failure fails the target
-SIGNOFF_CHECKS := signoff-run check-floorplan check-floorplan-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad clock-check \
+SIGNOFF_CHECKS := signoff-run lock-time lock-time-bad check-floorplan check-floorplan-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad clock-check \
   clock-check-bad routed-report routed-report-bad check-synth
 
 # only SIGNOFF PASS passes; SIGNOFF OPEN, which exits 0 with pending items, fails here
@@ -106,7 +136,7 @@ signoff: flow-routed gds views
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
-test: bench4 signoff-function flow-placed check-synth early check-floorplan check-floorplan-bad
+test: bench4 bench-lock-bad lock-time lock-time-bad signoff-function flow-placed check-synth early check-floorplan check-floorplan-bad
 
 clean:
-	rm -rf $(BUILD)/bench $(BUILD)/signoff
+	rm -rf $(BUILD)/bench $(BUILD)/lock_time $(BUILD)/signoff
