@@ -185,3 +185,102 @@ plusargs.
        register leaf, and early or late branches buffered or moved after the
        tree.
      - ``make clock-check``, runs r04 and r05
+
+Lock-time change
+----------------
+
+The lock rule was changed after the lock-time bound was found 14 to 20 lane
+words over the requirement. The changed plan was reviewed as before, and then
+the change as built (RTL, specification and interface) was read against the
+requirements by working false lock, deskew start and release, release latency,
+symbol slip, relock and lock_enable, loss of lock and training through it cycle
+by cycle in simulation. Rows R18 to R21 are the findings of the plan's review
+and R22 to R24 those of the review of the change. The cases that showed no
+fault were a false lock with the lane's own number and with another lane's
+number, the blind words after a dropped commit, deskew at 4, 6 and 8 searchers
+with skews of 0 and 250 words, a release latency of 9 cycles, a symbol slip
+after lock, a loss after 1 and 3 missed markers, training, and the lock-time
+bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R18
+     - A marker passes just as the search starts, so the first commit comes a
+       period later and its confirming marker a period after that:
+       2 x AM_PERIOD + 19 words with eight searchers and 4 x AM_PERIOD + 14
+       with four, over the requirement.
+     - high
+     - A lane locks on one marker with a valid lane number, and its searcher
+       is released then. The bounds are AM_PERIOD + 19, 2 x AM_PERIOD + 24
+       and 2 x AM_PERIOD + 26 words at 8, 6 and 4 searchers.
+     - ``make lock-time`` at 8, 6 and 4 searchers and ``make lock-time-bad``;
+       the bench's per-lane lock-cycle check in every full-rate search
+   * - R19
+     - Locking at the commit itself: the lane number is known about six cycles
+       later, so a near match in data (1.5e-5 per lane and period) locks a
+       false lane for LOSS_THRESHOLD periods, and LOCKED can rise before
+       LANE_MAP holds the new numbers.
+     - high
+     - Lock, lane number and searcher release take effect together when the
+       number check of the commit marker passes, and an invalid number drops
+       the commit.
+     - ``+test=marker_errors`` near matches of 3, 4 and 5 common bytes with
+       and without a valid number; ``+test=latency`` LANE_MAP read in the lock
+       cycle after a core reset and after a relock
+   * - R20
+     - The deskew Murphi model locked at a second marker, so under the change
+       it either failed its true-boundary invariant or stopped covering a
+       dropped commit that hides a marker.
+     - medium
+     - The model takes the number check, models a near match with a valid
+       number as a false lock that never writes or releases and ends after
+       LOSS_THRESHOLD markers, and releases its searcher at lock.
+     - ``make model`` (3,941,575 states) and its broken-rule variants
+   * - R21
+     - With one marker per lock, an AM_PERIOD one codeword pair long shows
+       LOCKED 75% of the time in a lock and loss cycle, where the second-marker
+       rule showed no lock at all.
+     - low
+     - The interface document states that a lock bit means one good marker,
+       that deskew release confirms the period, and what a wrong AM_PERIOD
+       shows.
+     - ``+test=missed_marker``, AM_PERIOD 595 on a 510-word line: no release,
+       every lock and loss and MISS_COUNT as the interface document states
+   * - R22
+     - AM_PERIOD at half the line's period: every lane misses the marker it
+       expects in data, the true one a period later clears the run, so no lane
+       loses lock, deskew releases and MISS_COUNT rises at every line period.
+       One lost true marker then drops the lane at a LOSS_THRESHOLD of 3.
+     - medium
+     - None in the RTL, because a loss at the first missed marker would also
+       drop every new lock whose first expected marker is hit by errors, and
+       LOSS_THRESHOLD would depend on the age of the lock. The specification
+       and the interface document state the case, and a MISS_COUNT that rises
+       while deskew_released stays high shows it.
+     - ``+test=missed_marker``, AM_PERIOD at half the line's period
+   * - R23
+     - A relock or lock_enable falling in the cycle of a lane's number check
+       wrote its LANE_MAP field while the lane went unlocked.
+     - low
+     - The number is written only when the commit is not dropped in that
+       cycle.
+     - ``make lock-time``, relock and lock_enable in every cycle from a commit
+       to its lock
+   * - R24
+     - In RTL simulation the divided clock comes from a register, so it rises
+       after the core registers have taken the same ``clk`` edge, and an AXI
+       register samples the core value of the cycle after the one that timing
+       analysis gives. A bench written to the interface's read timing fails
+       in simulation, and one that ignores it cannot see a lock one word
+       late.
+     - low
+     - None in the RTL. The interface document gives both timings, and the
+       bench follows the simulator at that one point.
+     - ``make bench-lock-bad`` (a lock expected one cycle early must fail)

@@ -550,7 +550,10 @@ field of LANE_MAP change in the same cycle. The lane's bit of searching
 is given the next lane in the cycle in which the lock bit rises.
 ``lanes_ready`` (STATUS[8]) rises one cycle after the last lock bit. A STATUS
 read returns these bits as they are in the core cycle that ends at the
-``axi_clk`` edge at which RVALID rises. The lock time after a core reset, a
+``axi_clk`` edge at which RVALID rises. In RTL simulation the divided clock comes from a
+register and rises after the core registers have taken the same ``clk`` edge,
+so there a read returns the core cycle that begins at that edge, one cycle
+later. Timing analysis and the silicon give the earlier cycle. The lock time after a core reset, a
 relock and lock_enable is given in *Batam-PCS specification*, section Lock
 control.
 
