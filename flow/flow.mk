@@ -208,17 +208,20 @@ routed-report-bad: $(CLOCK_CHECK_CTS)
 	if CHECK_DB=$(abspath $<) $(OPENROAD_RUN) scripts/routed_report.tcl > $$log 2>&1; then echo "figures for $<"; exit 1; \
 	else grep -h '^Error' $$log; fi
 
-# hold buffers of the hold stage by the endpoint class they serve, functional step then scan step; the databases
-# are no prerequisites, so that a missing one fails the report instead of starting the flow
+# hold buffers of the hold stage by the endpoint class they serve, one report for each of its four steps; the
+# databases are no prerequisites, so that a missing one fails the report instead of starting the flow
 .PHONY: hold-report hold-report-bad
 hold-report:
-	@mkdir -p $(FLOW_DIR)/report; for mode in func scan; do log=$(FLOW_DIR)/report/hold_buffers_$$mode.log; \
-	  HOLD_MODE=$$mode $(OPENROAD_RUN) scripts/hold_buffers.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	@mkdir -p $(FLOW_DIR)/report; for step in func_FF func_SS scan_FF scan_SS; do \
+	  log=$(FLOW_DIR)/report/hold_buffers_$$step.log; \
+	  HOLD_MODE=$${step%_*} FLOW_CORNER=$${step#*_} $(OPENROAD_RUN) scripts/hold_buffers.tcl > $$log 2>&1 \
+	    || { tail -3 $$log; exit 1; }; \
 	  sed -n '/^hold buffers/,/^shift clocks/p' $$log; echo; done
 
-# must fail on the scan step's buffers timed in functional mode, where scan_en has no input delay
+# must fail on the fast scan step's buffers timed in functional mode, where scan_en has no input delay
 hold-report-bad:
 	@mkdir -p $(FLOW_DIR)/report; log=$(FLOW_DIR)/report/hold_buffers_bad.log; \
-	if HOLD_MODE=func HOLD_DB=$(FLOW_ABS)/hold/hold.odb $(OPENROAD_RUN) scripts/hold_buffers.tcl > $$log 2>&1; then \
+	if HOLD_MODE=func FLOW_CORNER=FF HOLD_BASE_DB=$(FLOW_ABS)/hold/hold_func.odb \
+	  HOLD_DB=$(FLOW_ABS)/hold/hold_scan_FF.odb $(OPENROAD_RUN) scripts/hold_buffers.tcl > $$log 2>&1; then \
 	  echo "classified the scan step's buffers in functional mode"; exit 1; \
 	elif grep -q '^Error: .*cannot classify' $$log; then grep -h '^Error' $$log; else tail -3 $$log; exit 1; fi

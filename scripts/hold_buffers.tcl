@@ -1,16 +1,19 @@
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 
-# one repair step: the database it read and the one it wrote
+# one repair step, by mode and corner: the database it read and the one it wrote
 set mode [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "func"}]
-if {$mode eq "func"} {
-  set base_database $flow_dir/scan_order/scan_order.odb
-  set repaired_database $flow_dir/hold/hold_func.odb
-} elseif {$mode eq "scan"} {
-  set base_database $flow_dir/hold/hold_func.odb
-  set repaired_database $flow_dir/hold/hold.odb
-} else {
-  error "HOLD_MODE is $mode, expected func or scan"
+set step_databases {
+  func,FF {scan_order/scan_order.odb hold/hold_func_FF.odb}
+  func,SS {hold/hold_func_FF.odb hold/hold_func.odb}
+  scan,FF {hold/hold_func.odb hold/hold_scan_FF.odb}
+  scan,SS {hold/hold_scan_FF.odb hold/hold.odb}
 }
+if {![dict exists $step_databases $mode,$corner]} {
+  error "HOLD_MODE $mode with FLOW_CORNER $corner is no step of the hold stage"
+}
+lassign [dict get $step_databases $mode,$corner] base_database repaired_database
+set base_database $flow_dir/$base_database
+set repaired_database $flow_dir/$repaired_database
 if {[info exists ::env(HOLD_BASE_DB)]} {
   set base_database $::env(HOLD_BASE_DB)
 }
@@ -26,10 +29,9 @@ foreach database [list $base_database $repaired_database] {
 # repair_timing -hold in flow/hold.tcl works to this margin, so an endpoint below it was repaired
 set hold_margin 10
 
-# timing before repair, set up as flow/hold.tcl sets it up so that the slack is the one the repair acted on; note
-# that with both corners in one session the source latency of axi_clk mixes the two corners
+# timing before repair, set up as flow/hold.tcl sets it up so that the slack is the one the repair acted on
 read_technology
-read_libraries_both
+read_libraries
 read_db $base_database
 set ::clock_tree_built 1
 read_constraints $project/constraints/$mode.sdc
@@ -65,9 +67,6 @@ foreach inst [$repaired_block getInsts] {
   if {[regexp {^hold\d+$} $name]} {
     dict set buffers $name $inst
   }
-}
-if {![dict size $buffers]} {
-  error "$repaired_database has no hold buffers that $base_database lacks"
 }
 
 proc buffer_or_inverter {master} {
@@ -205,6 +204,10 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 -e
     dict set short_endpoints [dict get $record endpoint] $record
   }
 }
+if {![dict size $buffers] && [dict size $short_endpoints]} {
+  error "$repaired_database has no hold buffers that $base_database lacks, yet [dict size $short_endpoints]\
+    endpoints are below the margin"
+}
 
 # paths that a buffer's sink pin carries below the margin; where none is, its worst path
 set sink_paths {}
@@ -290,12 +293,12 @@ proc median {values} {
 }
 
 # counts
-puts "hold buffers $mode: [dict size $buffers] in [tcl::mathop::+ {*}[dict values $chains]] chains,\
+puts "hold buffers $mode $corner: [dict size $buffers] in [tcl::mathop::+ {*}[dict values $chains]] chains,\
   [file tail $base_database] to [file tail $repaired_database]"
 puts "endpoints below the $hold_margin ps margin before repair: [dict size $short_endpoints],\
   [dict size $served] of them behind a buffer"
 puts "buffers whose pins carry more than one class: $mixed; buffers with no path below the margin: $over_margin"
-puts [format "%-11s %8s %7s %10s %10s %10s %6s %6s" class buffers chains endpoints worst_ps median_ps at_SS at_FF]
+puts [format "%-11s %8s %7s %10s %10s %10s" class buffers chains endpoints worst_ps median_ps]
 set examples {}
 foreach class $classes {
   set buffer_count [llength [lsearch -all -exact [dict values $buffer_class] $class]]
@@ -309,11 +312,15 @@ foreach class $classes {
   set records [lmap entry $records {lindex $entry 1}]
   dict set examples $class [lmap record [lrange $records 0 2] {dict get $record endpoint}]
   set slacks [lmap record $records {dict get $record slack}]
-  set corners [lmap record $records {dict get $record corner}]
-  puts [format "%-11s %8d %7d %10d %10.1f %10.1f %6d %6d" $class $buffer_count \
-    [expr {[dict exists $chains $class] ? [dict get $chains $class] : 0}] [llength $records] \
-    [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : 0.0}] [median $slacks] \
-    [llength [lsearch -all -exact $corners SS]] [llength [lsearch -all -exact $corners FF]]]
+  if {[llength $slacks]} {
+    set worst_slack [format %.1f [tcl::mathfunc::min {*}$slacks]]
+    set median_slack [format %.1f [median $slacks]]
+  } else {
+    set worst_slack -
+    set median_slack -
+  }
+  puts [format "%-11s %8d %7d %10d %10s %10s" $class $buffer_count \
+    [expr {[dict exists $chains $class] ? [dict get $chains $class] : 0}] [llength $records] $worst_slack $median_slack]
   dict set class_records $class $records
 }
 
@@ -355,8 +362,8 @@ foreach class $classes {
   set endpoints [dict get $examples $class]
   if {![llength $endpoints]} continue
   set worst [dict get $short_endpoints [lindex $endpoints 0]]
-  puts [format "\n%s, worst endpoint: launch %.1f, data %.1f, capture %.1f, hold %.1f ps at %s" $class \
-    {*}[lmap key {launch data capture hold corner} {dict get $worst $key}]]
+  puts [format "\n%s, worst endpoint: launch %.1f, data %.1f, capture %.1f, hold %.1f ps" $class \
+    {*}[lmap key {launch data capture hold} {dict get $worst $key}]]
   report_checks -path_delay min -to [get_pins $endpoints] -group_path_count 3 -endpoint_path_count 1 \
     -format summary -digits 1
   report_checks -path_delay min -to [get_pins [lindex $endpoints 0]] -format full -digits 1
