@@ -233,7 +233,8 @@ bounds.
        the commit.
      - ``+test=marker_errors`` near matches of 3, 4 and 5 common bytes with
        and without a valid number; ``+test=latency`` LANE_MAP read in the lock
-       cycle after a core reset and after a relock
+       cycles after two relocks, which between them change every lane's
+       number, and after a core reset
    * - R20
      - The deskew Murphi model locked at a second marker, so under the change
        it either failed its true-boundary invariant or stopped covering a
@@ -251,8 +252,9 @@ bounds.
      - The interface document states that a lock bit means one good marker,
        that deskew release confirms the period, and what a wrong AM_PERIOD
        shows.
-     - ``+test=missed_marker``, AM_PERIOD 595 on a 510-word line: no release,
-       every lock and loss and MISS_COUNT as the interface document states
+     - ``+test=missed_marker``, AM_PERIOD 595 on a 510-word line and 510 on a
+       595-word line: no release, every lock and loss and MISS_COUNT as the
+       interface document states
    * - R22
      - AM_PERIOD at half the line's period: every lane misses the marker it
        expects in data, the true one a period later clears the run, so no lane
