@@ -20,6 +20,7 @@ PERIOD_NS := 1.041667
 all: test
 
 include flow/flow.mk
+include eco/eco.mk
 
 # own bench builds at -O0, since one large function of the bench takes about twenty minutes to compile at -O1; the searcher count is the top's parameter default, so the smaller build compiles a copy of the top
 $(BUILD)/bench/s%/batam_pcs.v: rtl/batam_pcs.v
