@@ -91,6 +91,26 @@ last stage, without the 3,591.5 um2 of SRAMs.
      - 0
      - 7,381.8
      - r06_balanced_tree.rst
+   * - r07t
+     - 7226a18
+     - trial from synthesis on the new RTL, to the ECO
+     - +34.1 (own extraction, routed)
+     - 0
+     - +1.7 before the ECO (own extraction, FF)
+     - 0
+     - 0
+     - not recorded
+     - r07_one_marker_lock.rst
+   * - r07
+     - a218ad2 (flow), 597ecd0 (checks)
+     - make signoff from a clean checkout: ECO, GDS, views, whole sign-off
+     - +57.4
+     - 0
+     - +5.9 (FF, scan); +6.4 (FF, func)
+     - 0
+     - 0
+     - 7,458.7
+     - r07_one_marker_lock.rst
 
 From r05 on, timing is sign-off's own, from its extraction of the layout with
 propagated clocks; DRC is the count that sign-off judges.

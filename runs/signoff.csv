@@ -1,16 +1,16 @@
 name,figure,value
 batam_pcs,bench_release_latency_cycles,9
 batam_pcs,bench_throughput_pct,100
-batam_pcs,cell_area_um2,7381.75
+batam_pcs,cell_area_um2,7458.71
 batam_pcs,core_area_um2,19020.7
 batam_pcs,die_area_um2,20241.2
 batam_pcs,excepted_endpoints,8
 batam_pcs,exceptions,8
-batam_pcs,hold_slack_ns,0.005599
+batam_pcs,hold_slack_ns,0.005924
 batam_pcs,max_delays_ns,1.04167
 batam_pcs,period_ns,1.04167
-batam_pcs,power_mw,72.0123
-batam_pcs,setup_slack_ns,0.035301
-batam_pcs,synth_cells,49810
-batam_pcs,timed_endpoints,33640
-batam_pcs,wire_length_um,315971
+batam_pcs,power_mw,72.5209
+batam_pcs,setup_slack_ns,0.057364
+batam_pcs,synth_cells,49835
+batam_pcs,timed_endpoints,33608
+batam_pcs,wire_length_um,314759

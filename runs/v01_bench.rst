@@ -87,10 +87,12 @@ Survivors still open:
 Weaknesses of the bench
 =======================
 
-- The per-lane lock check allows -8 to +32 words, so it sees only whole-period
-  errors.
+- The per-lane lock check allowed -8 to +32 words, so it saw only whole-period
+  errors. It now predicts each lane's lock cycle and checks every STATUS read
+  in its cycle (runs/v02_mutants.rst and the lock-time unit test).
 - The lane-byte step covers four lane maps.
-- The slip is on PMA lane 0 in one direction only; scan mode is not simulated.
+- The slip was on PMA lane 0 in one direction only (now on both PMA lanes and
+  in both directions); scan mode is not simulated.
 - Stimulus repeats every three marker periods (two in the latency cases), so a
   misalignment by a whole repeat would not be seen.
 - STATUS[27] during the settling-time clear is not checked.
