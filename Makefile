@@ -129,15 +129,16 @@ signoff-run:
 	signoff run $(CONFIG) -j $(JOBS) 2>&1 | tee $(BUILD)/signoff_run.log
 	tail -n 1 $(BUILD)/signoff_run.log | grep -q '^SIGNOFF PASS'
 
-signoff: flow-routed gds views
+# the base, then the 1.0 GHz revision from its routed database; both sign-off configurations and every own check on both
+signoff: flow-routed gds views eco-1g views-1g
 	@failed=""; \
-	for check in $(SIGNOFF_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS) signoff-1g $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
-test: bench4 bench-lock-bad lock-time lock-time-bad signoff-function flow-placed check-synth early check-floorplan check-floorplan-bad
+test: bench4 bench-lock-bad lock-time lock-time-bad handoff-tables-bad signoff-function flow-placed check-synth early check-floorplan check-floorplan-bad
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/lock_time $(BUILD)/signoff

@@ -2,6 +2,10 @@
 if {![info exists scan_period]} {
   set scan_period 10000
 }
+# the functional core period, which bounds the reset inputs; the 1.0 GHz revision sets it to 1000
+if {![info exists core_period]} {
+  set core_period 1041.667
+}
 create_clock -name scan_clk -period $scan_period [get_ports clk]
 
 # the scan mux passes clk to the axi registers, and the forwarded clock follows it to its port
@@ -50,8 +54,8 @@ set_output_delay 0 -clock scan_clk [get_ports axi_clk_out]
 
 # resets
 # rst_n and axi_rst_n are asynchronous at the pins and enter two-register synchronizers, so the path to the
-# first stage is bounded to one core period and has no hold check; the input delay only clocks the start
+# first stage is bounded to one functional core period and has no hold check; the input delay only clocks the start
 set_input_delay 0 -clock scan_clk [get_ports {rst_n axi_rst_n}]
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] 1041.667
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] $core_period
 # hold at an asynchronous input is left to the synchronizer's second stage
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

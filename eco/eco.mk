@@ -116,7 +116,7 @@ $(ECO_VIEWS_DIR)/batam_pcs.lef: $(ECO_DIR)/final/final.odb $(ECO_VIEWS_DIR)/bata
 $(ECO_VIEWS_DIR)/batam_pcs.v $(ECO_VIEWS_DIR)/batam_pcs.sdc: $(ECO_VIEWS_DIR)/batam_pcs.lef ;
 
 $(ECO_VIEWS_DIR)/batam_pcs_scan.sdc: $(ECO_DIR)/final/final.odb $(ECO_VIEWS_DIR)/batam_pcs_SS.spef eco/views.tcl \
-  constraints/scan.sdc $(FLOW_TCL_COMMON)
+  flow/views.tcl constraints/scan.sdc $(FLOW_TCL_COMMON)
 	$(call flow_stage,$@,$^,VIEWS=scan FLOW_CORNER=SS HANDOFF_STAGE=final HANDOFF_CLOCK_TREE=1 \
 	  $(ECO_RUN) -log $(ECO_VIEWS_DIR)/scan_sdc.log eco/views.tcl)
 

@@ -15,7 +15,7 @@ HANDOFF_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(ASAP7_DIR)/lef/fakeram7_128x64.lef $(ASAP7_DIR)/lef/fakeram7_256x32.lef
 HANDOFF_CELL_GDS = $(foreach tag,$(ASAP7_VT_TAGS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/batam_pcs,.lef .v .sdc _SS.lib _FF.lib _SS.spef _FF.spef)
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/batam_pcs,.lef .v .sdc _scan.sdc _SS.lib _FF.lib _SS.spef _FF.spef)
 VIEWS_RUN = HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) $(OPENROAD_RUN)
 
 .PHONY: gds views
@@ -49,3 +49,33 @@ $(VIEWS_DIR)/batam_pcs.lef: $(HANDOFF_ODB) $(VIEWS_DIR)/batam_pcs_SS.spef flow/v
 	$(call flow_stage,$@,$^,VIEWS=abstract FLOW_CORNER=SS $(VIEWS_RUN) -log $(VIEWS_DIR)/abstract.log flow/views.tcl)
 
 $(VIEWS_DIR)/batam_pcs.v $(VIEWS_DIR)/batam_pcs.sdc: $(VIEWS_DIR)/batam_pcs.lef ;
+
+$(VIEWS_DIR)/batam_pcs_scan.sdc: $(HANDOFF_ODB) $(VIEWS_DIR)/batam_pcs_SS.spef flow/views.tcl constraints/scan.sdc \
+  $(FLOW_TCL_COMMON)
+	$(call flow_stage,$@,$^,VIEWS=scan FLOW_CORNER=SS $(VIEWS_RUN) -log $(VIEWS_DIR)/scan_sdc.log flow/views.tcl)
+
+# integration tables of both revisions, from their abstracts and the sign-off runs' timing
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/batam_pcs
+HANDOFF_SIGNOFF_1G ?= $(BUILD)/signoff_1g/final
+HANDOFF_TABLES = $(BUILD)/handoff_tables
+
+.PHONY: handoff-tables handoff-tables-bad
+
+handoff-tables:
+	python3 scripts/handoff_tables.py --lef $(VIEWS_DIR)/batam_pcs.lef --signoff $(HANDOFF_SIGNOFF) \
+	  --revision "960 MHz" --corners SS TT FF --out doc/generated/batam_pcs_960mhz.rst
+	python3 scripts/handoff_tables.py --lef $(ECO_VIEWS_DIR)/batam_pcs.lef --signoff $(HANDOFF_SIGNOFF_1G) \
+	  --revision "1.0 GHz" --corners SS TT FF --out doc/generated/batam_pcs_1g.rst
+
+# the generator must pass on the small good case and fail on each bad one with its own message
+handoff-tables-bad:
+	@mkdir -p $(HANDOFF_TABLES)/cases; cases=tests/cases/handoff
+	python3 scripts/handoff_tables.py --lef $$cases/block.lef --signoff $$cases/signoff --revision case \
+	  --out $(HANDOFF_TABLES)/cases/good.rst || exit 1
+	while IFS=$$'\t' read -r name lef signoff message; do
+	  log=$(HANDOFF_TABLES)/cases/$$name.log
+	  if python3 scripts/handoff_tables.py --lef $$cases/$$lef --signoff $$cases/$$signoff --revision $$name \
+	    --out $(HANDOFF_TABLES)/cases/$$name.rst 2> $$log; then echo "handoff_tables passed on $$name"; exit 1; fi
+	  grep -qF "$$message" $$log || { echo "$$name: $$(cat $$log)"; exit 1; }
+	done < $$cases/bad_cases.tsv
+	echo "handoff_tables failed on every bad case"

@@ -11,7 +11,12 @@ set ::clock_tree_built $::env(HANDOFF_CLOCK_TREE)
 # abstract, netlist and constraints, at the slow corner
 # the session reads the slow corner's extraction, so that the port budgets in the written constraints
 # reference the same registers as in the slow timing model
-if {$::env(VIEWS) eq "abstract"} {
+if {$::env(VIEWS) eq "scan"} {
+  # the scan mode's constraints, in a session of their own
+  read_spef $views/${design}_SS.spef
+  read_constraints $project/constraints/scan.sdc
+  write_sdc -no_timestamp $views/${design}_scan.sdc
+} elseif {$::env(VIEWS) eq "abstract"} {
   read_spef $views/${design}_SS.spef
   read_constraints $project/constraints/func.sdc
   write_sdc -no_timestamp $views/$design.sdc

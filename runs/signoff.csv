@@ -14,3 +14,18 @@ batam_pcs,setup_slack_ns,0.057364
 batam_pcs,synth_cells,49835
 batam_pcs,timed_endpoints,33608
 batam_pcs,wire_length_um,314759
+batam_pcs-1g,bench_release_latency_cycles,9
+batam_pcs-1g,bench_throughput_pct,100
+batam_pcs-1g,cell_area_um2,7458.71
+batam_pcs-1g,core_area_um2,19020.7
+batam_pcs-1g,die_area_um2,20241.2
+batam_pcs-1g,excepted_endpoints,8
+batam_pcs-1g,exceptions,8
+batam_pcs-1g,hold_slack_ns,0.005924
+batam_pcs-1g,max_delays_ns,1
+batam_pcs-1g,period_ns,1
+batam_pcs-1g,power_mw,74.5293
+batam_pcs-1g,setup_slack_ns,0.03653
+batam_pcs-1g,synth_cells,49835
+batam_pcs-1g,timed_endpoints,33608
+batam_pcs-1g,wire_length_um,314759

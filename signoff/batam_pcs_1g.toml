@@ -25,6 +25,7 @@ vars = { core_period = "1000" }
 [[mode]]
 name = "scan"
 sdc = ["constraints/scan.sdc"]
+vars = { core_period = "1000" }
 
 # the workload runs at the revision's period
 [power]
