@@ -266,9 +266,10 @@ applicable in a run that renews the file.
    * - scan shift setup, SS
      - +929.5 ps
      - +882.0 ps
-   * - port skew, core_clk, SS
+   * - port skew, the sign-off run's figure
      - 32.0 ps
-     - 50.5 ps (limit 52.1 ps)
+     - 50.5 ps, ``scan_clk`` at SS (limit 500 ps); ``core_clk`` 12.7 ps at SS
+       (limit 52.1 ps)
    * - clock slew
      - 40.6 ps
      - 41.6 ps
@@ -297,9 +298,11 @@ applicable in a run that renews the file.
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
 
-Port skew rose from 32.0 to 50.5 ps, near its limit: the gearbox registers
-are clocked later against the mean than in r06. It is the figure to watch in
-the next run.
+The port skew figure of the sign-off run is the largest over every clock and
+mode. In r07 it is the scan clock's at SS (50.5 ps against 5% of the 10 ns
+shift period), and the core clock's is 12.7 ps at SS and 12.4 ps at FF, both
+against 52.1 ps. An earlier version of this record read the 50.5 ps as the
+core clock's and called it close to its limit.
 
 Own checks
 ==========

@@ -19,6 +19,7 @@ batam_pcs-1g,bench_throughput_pct,100
 batam_pcs-1g,cell_area_um2,7458.71
 batam_pcs-1g,core_area_um2,19020.7
 batam_pcs-1g,die_area_um2,20241.2
+batam_pcs-1g,eco_changed_cells_pct,0
 batam_pcs-1g,excepted_endpoints,8
 batam_pcs-1g,exceptions,8
 batam_pcs-1g,hold_slack_ns,0.005924
