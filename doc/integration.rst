@@ -8,24 +8,109 @@ provide around it. The ports and registers are specified in *Batam-PCS
 interface*.
 
 
+Revisions
+=========
+
+Two revisions are built from one routed database. The 1.0 GHz revision is a
+timing ECO of the 960 MHz one, which may only resize cells, swap their
+threshold voltage and insert buffers, so both have the same outline, pins,
+clock tree, registers and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - sign-off name
+     - ``clk``
+     - ``axi_clk``
+     - cells changed by the ECO
+   * - 960 MHz, first silicon
+     - ``batam_pcs``
+     - 1041.667 ps
+     - 2083.333 ps
+     - none (base)
+   * - 1.0 GHz
+     - ``batam_pcs-1g``
+     - 1000 ps
+     - 2000 ps
+     - none
+
+The hand-off views of each revision are made by ``make views`` and
+``make views-1g``. Each set holds the abstract LEF, the netlist, the Liberty
+timing model and the SPEF at SS and at FF, and the SDC of the functional and
+the scan mode. The GDS of the base is ``make gds`` and that of the revision is
+made with its ECO. Each Liberty model and its SPEF were written in a session
+that had only its own corner loaded. The kit has one set of extraction rules,
+so the SS and FF SPEF hold the same extraction.
+
+
 Clocking
 ========
 
 The gearbox and the decoder exchange data with the block without retiming, so
 the chip's clock tree must deliver ``clk`` to their registers with the same
-mean insertion delay as the block's own tree. The block's core insertion delay
-is at most 350 ps with at most 80 ps of skew, and the measured figure is
-reported with each routed database. The port budgets below count from
-that mean arrival.
+mean insertion delay as the block's own tree. The port budgets below count
+from that mean arrival.
+
+.. table:: Clock arrival at the block's registers from the ``clk`` pin, with derates (both revisions)
+
+   ===========================  ========  ========  ========
+   quantity                     SS        TT        FF
+   ===========================  ========  ========  ========
+   core registers, mean         266.5 ps  204.6 ps  170.5 ps
+   AXI registers, mean          281.0 ps  213.4 ps  175.4 ps
+   core registers, earliest     257.3 ps            161.0 ps
+   core registers, latest       318.9 ps            201.9 ps
+   AXI registers, latest        305.9 ps            191.8 ps
+   ===========================  ========  ========  ========
+
+The means are those that sign-off uses as the reference of the port budgets.
+The earliest and latest arrivals are from the project's own clock-tree check,
+which holds the latest to 350 ps (420 ps for the AXI registers) and the spread
+to 80 ps.
 
 ``axi_clk`` is ``clk`` divided by two inside the block and leaves on
 ``axi_clk_out``. The AXI4-Lite interconnect must be clocked from
-``axi_clk_out`` or from a clock of the same phase. Each core reset can stretch
-one low phase of ``axi_clk`` by one ``clk`` cycle, so the phase of ``axi_clk``
-relative to any divider outside the block is not kept across a core reset.
+``axi_clk_out`` or from a clock of the same phase. Its rising edge leaves the
+port 251 ps at SS and 153 ps at FF after the rising edge of ``clk`` at the
+pin, at a load of 4 fF, so a register of the interconnect sees that delay
+plus its own tree.
+Each core reset can stretch one low phase of ``axi_clk`` by one ``clk`` cycle,
+so the phase of ``axi_clk`` relative to any divider outside the block is not
+kept across a core reset.
 
-In scan mode (``scan_mode`` and ``scan_en`` at 1) every register shifts on
-``clk`` at 100 MHz through 16 chains on ``scan_in`` and ``scan_out``.
+
+Port budgets
+============
+
+The share of the period that the logic outside the block may use, counted from
+the mean clock arrival, is the same in both revisions:
+
+==================================  ===========  =====  =====  ==========  ==========
+interface                           clock        side   share  960 MHz     1.0 GHz
+==================================  ===========  =====  =====  ==========  ==========
+gearbox, ``gb_*``                   ``clk``      west   40%    416.7 ps    400.0 ps
+codeword output, ``cw_*``           ``clk``      east   45%    468.8 ps    450.0 ps
+decoder reports, ``dec_*``          ``clk``      east   45%    468.8 ps    450.0 ps
+training, ``trn_*``                 ``clk``      north  50%    520.8 ps    500.0 ps
+registers, ``s_axi_*``              ``axi_clk``  north  55%    1145.8 ps   1100.0 ps
+scan, ``scan_in``, ``scan_out``     ``clk``      south  50%    520.8 ps    500.0 ps
+==================================  ===========  =====  =====  ==========  ==========
+
+Inputs are budgeted for a ``BUFx2_ASAP7_75t_L`` driver and outputs for a 4 fF
+load. Every port has a minimum external delay of 0, so the block meets hold
+with no delay outside it. The
+scan ports are timed in the functional mode only to keep them constrained,
+and in scan mode at 40% of the 10 ns shift period. The measured slack of the
+port paths inside the block is given for each revision in *Measured tables*.
+A positive setup slack is time that the block leaves unused, and the budget
+does not grow by it.
+
+The ``s_axi_*`` budgets count from the mean arrival at the AXI registers,
+which is 30 ps after the ``axi_clk_out`` edge at SS and 22 ps after it at FF.
+An interconnect register clocked from ``axi_clk_out`` through a tree of
+latency L launches L - 30 ps after that reference at SS, and its path into the
+block has the budget less that difference.
 
 
 Resets
@@ -54,37 +139,82 @@ access that the AXI reset cuts off, including one accepted at the first
 returns every control register, AM_PERIOD included, to its reset value, so
 software must program the block again.
 
+The reset pins are timed to their synchronizers' first stage within one core
+period and have no hold check.
 
-Port budgets
-============
 
-The share of the period that the logic outside the block may use, counted from
-the mean clock arrival:
+Scan
+====
 
-==================================  ===========  =====  =========
-interface                           clock        side   share
-==================================  ===========  =====  =========
-gearbox, ``gb_*``                   ``clk``      west   40%
-codeword output, ``cw_*``           ``clk``      east   45%
-decoder reports, ``dec_*``          ``clk``      east   45%
-training, ``trn_*``                 ``clk``      north  50%
-registers, ``s_axi_*``              ``axi_clk``  north  55%
-``axi_clk_out``                                  north
-clock, resets, scan                              south
-==================================  ===========  =====  =========
+In scan mode (``scan_mode`` and ``scan_en`` at 1) every register shifts on
+``clk`` at 100 MHz through 16 chains, from ``scan_in[i]`` to ``scan_out[i]``.
+``scan_mode`` must stay at 1 for the whole test, since it selects ``clk`` for
+the AXI registers, and ``scan_en`` is also the test enable of every clock gate.
+In the functional mode both are tied to 0 and ``scan_out`` is 0. The scan
+ports are budgeted at 40% of the 10 ns shift period.
 
-Inputs are budgeted for a ``BUFx2_ASAP7_75t_L`` driver and outputs for a 4 fF
-load.
+The scan registers have only an inverted output, so a chain inverts when it
+holds an odd number of inversions. The test program must take each chain's
+length and polarity from this table.
+
+.. table:: Scan chains (both revisions)
+
+   =====  =========  ==========
+   chain  registers  scan_out
+   =====  =========  ==========
+   0      497        inverted
+   1      493        inverted
+   2      486        true
+   3      504        true
+   4      480        true
+   5      503        inverted
+   6      487        inverted
+   7      489        inverted
+   8      494        true
+   9      491        inverted
+   10     493        inverted
+   11     492        true
+   12     500        true
+   13     485        inverted
+   14     488        true
+   15     493        inverted
+   =====  =========  ==========
+
+The chains were stitched by placement and again by clock leaf after the clock
+tree. They mix core, AXI and clock-gated registers without lockup latches,
+which is safe because every register shifts on ``clk`` in scan mode and the
+shift paths meet hold at FF. No capture-mode constraints or test patterns are
+delivered with the block.
 
 
 Floorplan and power
 ===================
 
 The block's outline is 161.568 x 125.28 um, a rectangle at 1.3:1 whose core of
-157.248 x 120.96 um sits inside a 2.16 um margin. It is fixed from RTL freeze on.
-Signals use M1 to M7, and the block's supply pins are on the strap layer above
-M6. Its share of the static IR drop is 2% per rail at SS, 0.63 V and 100 C. The
-chip's own drop at the block pins adds to it.
+157.248 x 120.96 um sits inside a 2.16 um margin. It is fixed from RTL freeze on
+and is the same in both revisions. Signals use M1 to M7.
+
+The supplies are ``VDD`` and ``VSS``, 0.7 V nominal and 0.63 V at the SS
+corner. Their pins are the block grid's M7 straps, 15 for each supply, 0.544
+um wide and running the core's height at a 10.8 um pitch, on which the chip's
+grid must land. The rails are on M1 and
+M2, with straps on M5 and M6, and each SRAM is joined at its M4 supply pins.
+
+The block takes 2% per rail of static IR drop at SS, 0.63 V and 100 C, fed
+from its M7 straps. The chip's own drop at the block pins adds to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 960 MHz
+     - 1.0 GHz
+   * - power with the workload, SS
+     - 72.5 mW
+     - 74.5 mW
+   * - static IR drop, worst rail
+     - 1.10% (6.9 mV, VDD)
+     - 1.13% (7.1 mV, VDD)
 
 .. table:: Macro power used for the grid
 
@@ -94,6 +224,20 @@ chip's own drop at the block pins adds to it.
    ``fakeram7_128x64``     8      2.5 mW      20.0 mW
    ``fakeram7_256x32``     2      1.2 mW      2.4 mW
    ======================  =====  ==========  ========
+
+
+Estimates
+=========
+
+The SRAMs have a typical timing view only. Sign-off times them at SS and FF
+from that view with 10% derates in place of 5%, so every figure on a path
+that starts or ends at an SRAM is an estimate. That includes the setup and
+hold slack of the deskew and histogram memories and the arcs of the block's
+Liberty models that pass through an SRAM. The SRAM power (49.6 mW of the
+72.5 mW at 960 MHz) rests on the same typical views and on the per-macro
+figures above, so the block's power and IR drop are estimates as well. The SRAMs have
+no layout, and their cells in the GDS are empty, so the chip's GDS merge must
+bring the memories' own layout.
 
 
 Link partner, gearbox and decoder
@@ -116,3 +260,16 @@ can be withdrawn before ``trn_req_ready`` by a reset, by the clearing of
 train_enable or by the timeout of its wait. It was never accepted, so it gets
 no status. These rules let the sequencer tell a late status from the answer to
 a new request (*Batam-PCS specification*, section Training sequencer).
+
+
+Measured tables
+===============
+
+The tables below are generated by scripts/handoff_tables.py (``make
+handoff-tables``) from each revision's abstract view and from the timing
+tables of its sign-off run, at SS, TT and FF. The pins, supplies and clock
+arrivals are equal in both revisions.
+
+.. include:: generated/batam_pcs_960mhz.rst
+
+.. include:: generated/batam_pcs_1g.rst

@@ -111,6 +111,16 @@ last stage, without the 3,591.5 um2 of SRAMs.
      - 0
      - 7,458.7
      - r07_one_marker_lock.rst
+   * - r08
+     - 05c842c
+     - 1.0 GHz ECO round 1 on r07's database, whole sign-off of batam_pcs-1g
+     - +36.5 at 1000 ps
+     - 0
+     - +5.9 (FF, scan); +6.4 (FF, func)
+     - 0 (no rerouting)
+     - 0
+     - 7,458.7 (no cell changed)
+     - r08_eco_round1.rst
 
 From r05 on, timing is sign-off's own, from its extraction of the layout with
 propagated clocks; DRC is the count that sign-off judges.
