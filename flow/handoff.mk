@@ -62,6 +62,7 @@ HANDOFF_TABLES = $(BUILD)/handoff_tables
 .PHONY: handoff-tables handoff-tables-bad
 
 handoff-tables:
+	@mkdir -p doc/generated
 	python3 scripts/handoff_tables.py --lef $(VIEWS_DIR)/batam_pcs.lef --signoff $(HANDOFF_SIGNOFF) \
 	  --revision "960 MHz" --corners SS TT FF --out doc/generated/batam_pcs_960mhz.rst
 	python3 scripts/handoff_tables.py --lef $(ECO_VIEWS_DIR)/batam_pcs.lef --signoff $(HANDOFF_SIGNOFF_1G) \
