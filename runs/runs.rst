@@ -121,6 +121,16 @@ last stage, without the 3,591.5 um2 of SRAMs.
      - 0
      - 7,458.7 (no cell changed)
      - r08_eco_round1.rst
+   * - r09
+     - add3df8 (release 1.0)
+     - make signoff from a clean checkout: both revisions, both sign-off runs, then --release on both
+     - +57.4 (960 MHz), +36.5 (1.0 GHz)
+     - 0
+     - +5.9 (FF, scan); +6.4 (FF, func)
+     - 0
+     - 0
+     - 7,458.7
+     - r09_release.rst
 
 From r05 on, timing is sign-off's own, from its extraction of the layout with
 propagated clocks; DRC is the count that sign-off judges.
