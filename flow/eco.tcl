@@ -1,28 +1,25 @@
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 
-# two sessions, since a session holds one mode's constraints: functional repairs on the routed database,
-# then hold on the shift paths in scan mode, which routes the changes of both
+# one mode and one corner a session, since a session holds one mode's constraints and a second corner mixes
+# the divided clock's latencies: setup and design repairs at the slow corner, hold at the fast corner and then
+# at the slow one, in functional mode and then on the shift paths in scan mode; the last step routes them all
 set step $::env(ECO_STEP)
-if {$step ni {func scan}} {
-  error "ECO_STEP is $step, expected func or scan"
+set mode $::env(FLOW_MODE)
+if {$step ni {repair hold} || $mode ni {func scan} || ($step eq "repair" && $mode ne "func")} {
+  error "ECO_STEP $step in FLOW_MODE $mode is no step of the eco stage"
 }
 read_technology
-read_libraries_both
-if {$step eq "func"} {
-  read_db $flow_dir/detail_route/detail_route.odb
-} else {
-  read_db $flow_dir/eco/eco_func.odb
-}
+read_libraries
+read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
-read_constraints $project/constraints/$step.sdc
+read_constraints $project/constraints/$mode.sdc
 set_rc
 set_flow_dont_use
 set block [ord::get_db_block]
 
-# parasitics of the routed wires, extracted in a session of their own, the same for both corners; cells
-# added by the functional step have no wires yet and are timed without them in the scan step
-read_spef -corner SS $flow_dir/eco/routed.spef
-read_spef -corner FF $flow_dir/eco/routed.spef
+# parasitics of the routed wires, extracted in a session of their own; cells added by earlier steps have no
+# wires yet and are timed without them
+read_spef $flow_dir/eco/routed.spef
 report_worst_slack -max
 report_worst_slack -min
 
@@ -38,15 +35,20 @@ foreach inst [$block getInsts] {
 # hold margin for the difference between this extraction and sign-off's
 set hold_margin 10
 
-if {$step eq "func"} {
-  # repairs, with scan_en free so that shift paths keep their hold margin, and scan_mode free as well so
-  # that repair_design, which passes over a net under case analysis, buffers its long net
+if {$step eq "repair"} {
+  # scan_en and scan_mode free, so that repair_design, which passes over a net under case analysis, buffers
+  # their long nets
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin 15 -cap_margin 15
   set_case_analysis 0 [get_ports scan_mode]
   repair_timing -setup -setup_margin 0
+} elseif {$mode eq "func"} {
+  # scan_en free, so that shift paths keep their hold margin
+  unset_case_analysis [get_ports scan_en]
+  use_hold_cell
+  guard_setup_paths
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-  set_case_analysis 0 [get_ports scan_en]
+  release_setup_paths
 } else {
   # shift paths only: scan_en is left free so that the clock gates pass their edges in the timer, and the
   # flops' data inputs, which capture in functional mode and were repaired there, are left out of hold here
@@ -62,7 +64,10 @@ if {$step eq "func"} {
   }
   set_false_path -hold -to $data_pins
   report_worst_slack -min
+  use_hold_cell
+  guard_setup_paths
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  release_setup_paths
 }
 detailed_placement
 
@@ -77,24 +82,24 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
-puts "eco: $step, $changed cells new or changed"
+puts "eco: $step $mode $corner, $changed cells new or changed"
 check_placement -verbose
 check_supplies
+set channel [open $flow_dir/eco/changed.txt a]
+puts $channel "$step $mode $corner $changed"
+close $channel
 
-# the functional step hands its count on; the scan step routes the changes of both
-if {$step eq "func"} {
-  set channel [open $flow_dir/eco/func_changed.txt w]
-  puts $channel $changed
+# the last step routes the changes of all; the signal nets are routed again in full, since on this design the
+# router's incremental passes left hundreds of violations around the new cells, which a full route clears
+if {[info exists ::env(ECO_ROUTE)]} {
+  set total 0
+  set channel [open $flow_dir/eco/changed.txt]
+  foreach line [split [string trim [read $channel]] \n] {
+    incr total [lindex $line 3]
+  }
   close $channel
-  write_db $flow_dir/eco/eco_func.odb
-} else {
-  set channel [open $flow_dir/eco/func_changed.txt]
-  incr changed [string trim [read $channel]]
-  close $channel
-
-  # the signal nets are routed again in full: on this design the router's incremental passes left hundreds
-  # of violations around the new cells, which a full route clears
-  if {$changed} {
+  puts "eco: $total cells new or changed in all steps"
+  if {$total} {
     foreach net [$block getNets] {
       if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -107,5 +112,5 @@ if {$step eq "func"} {
     check_antennas
   }
   check_placement -verbose
-  write_db $flow_dir/eco/eco.odb
 }
+write_db $::env(FLOW_OUTPUT)

@@ -2,6 +2,8 @@ FLOW_DIR ?= build/flow
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 ASAP7_USE_VT ?= LVT
 CLOCK_VT ?= SLVT
+HOLD_VT ?= RVT
+HOLD_CELL ?= HB4xp67_ASAP7_75t_R
 FLOW_THREADS = 4
 # detailed routing repeats exactly at a fixed thread count; the routed runs of record use 14
 ROUTE_THREADS = 14
@@ -11,7 +13,7 @@ SYNTH_CORES = 4
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 FLOW_ABS = $(abspath $(FLOW_DIR))
-FLOW_ENV = PROJECT_ROOT=$(CURDIR) FLOW_DIR=$(FLOW_ABS) ASAP7_USE_VT="$(ASAP7_USE_VT)" CLOCK_VT=$(CLOCK_VT) \
+FLOW_ENV = PROJECT_ROOT=$(CURDIR) FLOW_DIR=$(FLOW_ABS) ASAP7_USE_VT="$(ASAP7_USE_VT)" CLOCK_VT=$(CLOCK_VT) HOLD_VT=$(HOLD_VT) HOLD_CELL=$(HOLD_CELL) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DONT_USE_CELLS="$(FLOW_DONT_USE)"
 OPENROAD_RUN = $(FLOW_ENV) openroad -exit -no_init -threads $(FLOW_THREADS)
 OPENROAD_ROUTE = $(FLOW_ENV) openroad -exit -no_init -threads $(ROUTE_THREADS)
@@ -22,7 +24,7 @@ ORFS_REPORTS = $(FLOW_ABS)/orfs/reports/asap7/batam_pcs/base
 # $(1) output, $(2) input files, $(3) command
 define flow_stage
 	@mkdir -p $(dir $(1))
-	@hash=$$( { cat $(2); echo "$(ASAP7_USE_VT) $(CLOCK_VT) $(FLOW_DONT_USE)"; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(2); echo "$(ASAP7_USE_VT) $(CLOCK_VT) $(HOLD_VT) $(HOLD_CELL) $(FLOW_DONT_USE)"; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(1) ] && [ "$$hash" = "$$(cat $(1).sha256 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, kept"; touch $(1); \
 	else \
@@ -93,9 +95,13 @@ $(FLOW_DIR)/scan_order/scan_order.odb: $(FLOW_DIR)/cts/cts.odb flow/scan_order.t
 # hold at the fast then the slow corner, in functional and in scan mode
 hold: $(FLOW_DIR)/hold/hold.odb
 
-$(FLOW_DIR)/hold/hold.odb: $(FLOW_DIR)/scan_order/scan_order.odb flow/hold.tcl constraints/scan.sdc $(FLOW_TCL_COMMON)
+$(FLOW_DIR)/hold/hold.odb: $(FLOW_DIR)/scan_order/scan_order.odb flow/hold.tcl flow/setup_guard.tcl constraints/scan.sdc \
+  $(FLOW_TCL_COMMON)
 	$(call flow_stage,$@,$^,\
-	  FLOW_MODE=func FLOW_CORNER=FF FLOW_INPUT=$(FLOW_ABS)/scan_order/scan_order.odb \
+	  FLOW_INPUT=$(FLOW_ABS)/scan_order/scan_order.odb FLOW_OUTPUT=$(FLOW_ABS)/hold/setup_guard.txt \
+	    $(OPENROAD_RUN) -log $(FLOW_DIR)/hold/setup_guard.log flow/setup_guard.tcl \
+	  && export FLOW_GUARD=$(FLOW_ABS)/hold/setup_guard.txt \
+	  && FLOW_MODE=func FLOW_CORNER=FF FLOW_INPUT=$(FLOW_ABS)/scan_order/scan_order.odb \
 	    FLOW_OUTPUT=$(FLOW_ABS)/hold/hold_func_FF.odb $(OPENROAD_RUN) -log $(FLOW_DIR)/hold/hold_func_FF.log flow/hold.tcl \
 	  && FLOW_MODE=func FLOW_CORNER=SS FLOW_INPUT=$(FLOW_ABS)/hold/hold_func_FF.odb \
 	    FLOW_OUTPUT=$(FLOW_ABS)/hold/hold_func.odb $(OPENROAD_RUN) -log $(FLOW_DIR)/hold/hold_func_SS.log flow/hold.tcl \
@@ -115,16 +121,30 @@ $(FLOW_DIR)/detail_route/detail_route.odb: $(FLOW_DIR)/global_route/global_route
   $(FLOW_TCL_COMMON)
 	$(call flow_stage,$@,$^,$(OPENROAD_ROUTE) -log $(FLOW_DIR)/detail_route/detail_route.log flow/detail_route.tcl)
 
-# timing repair on the routed database, with extracted parasitics
+# timing repair on the routed database, with extracted parasitics: setup and design at the slow corner, then
+# hold one mode and corner a session; the last session routes the changes
 eco: $(FLOW_DIR)/eco/eco.odb
 
-$(FLOW_DIR)/eco/eco.odb: $(FLOW_DIR)/detail_route/detail_route.odb flow/extract.tcl flow/eco.tcl $(FLOW_TCL_COMMON) \
-  constraints/scan.sdc
+ECO_STEPS = hold:func:FF:eco/eco_repair.odb:eco/eco_func_FF.odb hold:func:SS:eco/eco_func_FF.odb:eco/eco_func.odb \
+  hold:scan:FF:eco/eco_func.odb:eco/eco_scan_FF.odb
+
+$(FLOW_DIR)/eco/eco.odb: $(FLOW_DIR)/detail_route/detail_route.odb flow/extract.tcl flow/eco.tcl flow/setup_guard.tcl \
+  $(FLOW_TCL_COMMON) constraints/scan.sdc
 	$(call flow_stage,$@,$^,\
 	  FLOW_INPUT=$(FLOW_ABS)/detail_route/detail_route.odb FLOW_OUTPUT=$(FLOW_ABS)/eco/routed.spef \
 	    $(OPENROAD_RUN) -log $(FLOW_DIR)/eco/extract.log flow/extract.tcl \
-	  && ECO_STEP=func $(OPENROAD_RUN) -log $(FLOW_DIR)/eco/eco_func.log flow/eco.tcl \
-	  && ECO_STEP=scan $(OPENROAD_ROUTE) -log $(FLOW_DIR)/eco/eco.log flow/eco.tcl)
+	  && rm -f $(FLOW_DIR)/eco/changed.txt \
+	  && ECO_STEP=repair FLOW_MODE=func FLOW_CORNER=SS FLOW_INPUT=$(FLOW_ABS)/detail_route/detail_route.odb \
+	    FLOW_OUTPUT=$(FLOW_ABS)/eco/eco_repair.odb $(OPENROAD_RUN) -log $(FLOW_DIR)/eco/eco_repair.log flow/eco.tcl \
+	  && FLOW_INPUT=$(FLOW_ABS)/eco/eco_repair.odb FLOW_SPEF=$(FLOW_ABS)/eco/routed.spef \
+	    FLOW_OUTPUT=$(FLOW_ABS)/eco/setup_guard.txt $(OPENROAD_RUN) -log $(FLOW_DIR)/eco/setup_guard.log flow/setup_guard.tcl \
+	  && export FLOW_GUARD=$(FLOW_ABS)/eco/setup_guard.txt \
+	  && for step in $(ECO_STEPS); do IFS=: read kind mode corner input output <<< "$$step"; \
+	    ECO_STEP=$$kind FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_INPUT=$(FLOW_ABS)/$$input \
+	      FLOW_OUTPUT=$(FLOW_ABS)/$$output $(OPENROAD_RUN) -log $(FLOW_DIR)/eco/eco_$${kind}_$${mode}_$$corner.log \
+	      flow/eco.tcl || exit 1; done \
+	  && ECO_STEP=hold FLOW_MODE=scan FLOW_CORNER=SS FLOW_INPUT=$(FLOW_ABS)/eco/eco_scan_FF.odb \
+	    FLOW_OUTPUT=$(FLOW_ABS)/eco/eco.odb ECO_ROUTE=1 $(OPENROAD_ROUTE) -log $(FLOW_DIR)/eco/eco.log flow/eco.tcl)
 
 final: $(FLOW_DIR)/final/final.odb
 

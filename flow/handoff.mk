@@ -9,7 +9,7 @@ VIEWS_DIR = $(FLOW_DIR)/views
 PYTHON_EXE ?= python3
 
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
-ASAP7_VT_TAGS = $(sort $(patsubst %VT,%,$(ASAP7_USE_VT) $(CLOCK_VT)))
+ASAP7_VT_TAGS = $(sort $(patsubst %VT,%,$(ASAP7_USE_VT) $(CLOCK_VT) $(HOLD_VT)))
 HANDOFF_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,$(ASAP7_VT_TAGS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
   $(ASAP7_DIR)/lef/fakeram7_128x64.lef $(ASAP7_DIR)/lef/fakeram7_256x32.lef

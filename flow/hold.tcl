@@ -21,7 +21,10 @@ if {$mode eq "scan"} {
 # corner and its late one from the slow corner, and about 430 buffers went on axi paths that meet hold in
 # either corner alone; the slow session runs last, so setup at the slow corner limits where its buffers go
 estimate_parasitics -placement
+use_hold_cell
+guard_setup_paths
 repair_timing -hold -hold_margin 10 -setup_margin 0
+release_setup_paths
 detailed_placement
 check_placement -verbose
 check_supplies

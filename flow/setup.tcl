@@ -9,6 +9,11 @@ if {[info exists ::env(CLOCK_VT)] && $::env(CLOCK_VT) ni $library_vts} {
   lappend library_vts $::env(CLOCK_VT)
 }
 
+# the hold cell's threshold voltage, whose other cells stay unused
+if {[info exists ::env(HOLD_VT)] && $::env(HOLD_VT) ni $library_vts} {
+  lappend library_vts $::env(HOLD_VT)
+}
+
 proc read_technology {} {
   global platform library_vts
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -32,7 +37,7 @@ proc read_libraries {} {
   global platform corner library_vts
   foreach vt $library_vts {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*] 0]
+      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
     }
   }
   read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
@@ -46,7 +51,7 @@ proc read_libraries_both {} {
   foreach library_corner {SS FF} {
     foreach vt $library_vts {
       foreach group {AO INVBUF OA SEQ SIMPLE} {
-        set file [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_2*] 0]
+        set file [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_2*]] 0]
         read_liberty -corner $library_corner $file
       }
     }
@@ -85,15 +90,53 @@ proc check_constraints {} {
   }
 }
 
-# the clock threshold voltage is kept for the tree's own cells
+# the clock threshold voltage is kept for the tree's own cells, the hold threshold voltage for hold repair
 proc set_flow_dont_use {} {
   set_dont_use $::env(DONT_USE_CELLS)
-  if {[info exists ::env(CLOCK_VT)]} {
-    set tag [string map {VT {}} $::env(CLOCK_VT)]
-    set cells [get_lib_cells -quiet *_ASAP7_75t_$tag]
-    if {[llength $cells]} {
-      set_dont_use $cells
+  foreach variable {CLOCK_VT HOLD_VT} {
+    if {[info exists ::env($variable)]} {
+      set tag [string map {VT {}} $::env($variable)]
+      set cells [get_lib_cells -quiet *_ASAP7_75t_$tag]
+      if {[llength $cells]} {
+        set_dont_use $cells
+      }
     }
+  }
+}
+
+# hold repair inserts its own delay cell, in place of the LVT buffers that the other repairs use; the platform
+# bars every *xp* cell for pin access on logic, which a lone delay cell on a data net does not need
+proc use_hold_cell {} {
+  set cells [get_lib_cells -quiet $::env(HOLD_CELL)]
+  if {![llength $cells]} {
+    error "hold cell $::env(HOLD_CELL) is in no library read"
+  }
+  unset_dont_use $cells
+}
+
+# nets that are short of setup in functional mode at the slow corner, from flow/setup_guard.tcl, take no hold
+# cell; the marks are taken off again before the database is written
+proc guard_setup_paths {} {
+  global guarded_nets
+  set block [ord::get_db_block]
+  set channel [open $::env(FLOW_GUARD)]
+  set guarded_nets {}
+  foreach name [split [string trim [read $channel]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "$::env(FLOW_GUARD) names $name, which the database lacks"
+    }
+    $net setDoNotTouch 1
+    lappend guarded_nets $net
+  }
+  close $channel
+  puts "setup guard: [llength $guarded_nets] nets left out of hold repair"
+}
+
+proc release_setup_paths {} {
+  global guarded_nets
+  foreach net $guarded_nets {
+    $net setDoNotTouch 0
   }
 }
 
