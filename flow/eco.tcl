@@ -11,11 +11,30 @@ if {$step ni {repair hold} || $mode ni {func scan} || ($step eq "repair" && $mod
 read_technology
 read_libraries
 read_db $::env(FLOW_INPUT)
+set block [ord::get_db_block]
+
+# clock leaves and dummy loads in LVT, before any timing: at SS a BUFx12 leaks 431 nW in SLVT and 68 nW in
+# LVT, and the leaf stage adds about 14 ps to a routed insertion delay of 319 ps against 350; the levels above
+# and the memories' own buffers stay in SLVT, and the footprints are equal, so the routing stands
+if {$step eq "repair"} {
+  source $project/flow/clock_tree.tcl
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master] || ![is_clock_buffer $inst]
+        || [string match memory_clock_buffer_* [$inst getName]]} continue
+    set net [[output_iterm $inst] getNet]
+    if {$net eq "NULL" || [drives_registers $net]} {
+      $inst swapMaster [[ord::get_db] findMaster [string map {_75t_SL _75t_L} $master]]
+      incr swapped
+    }
+  }
+  puts "eco: $swapped clock leaves and dummy loads to LVT"
+}
 set ::clock_tree_built 1
 read_constraints $project/constraints/$mode.sdc
 set_rc
 set_flow_dont_use
-set block [ord::get_db_block]
 
 # parasitics of the routed wires, extracted in a session of their own; cells added by earlier steps have no
 # wires yet and are timed without them
