@@ -21,6 +21,8 @@ all: test
 
 include flow/flow.mk
 include eco/eco.mk
+include flow/hold_count.mk
+include flow/power.mk
 
 # own bench builds at -O0, since one large function of the bench takes about twenty minutes to compile at -O1; the searcher count is the top's parameter default, so the smaller build compiles a copy of the top
 $(BUILD)/bench/s%/batam_pcs.v: rtl/batam_pcs.v
@@ -121,7 +123,7 @@ four-state-bad:
 # the whole sign-off run on the routed design, then the project's own checks; every check runs, and any
 # failure fails the target
 SIGNOFF_CHECKS := signoff-run lock-time lock-time-bad check-floorplan check-floorplan-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad clock-check \
-  clock-check-bad routed-report routed-report-bad check-synth
+  clock-check-bad routed-report routed-report-bad check-synth hold-count hold-count-bad
 
 # only SIGNOFF PASS passes; SIGNOFF OPEN, which exits 0 with pending items, fails here
 signoff-run:
@@ -132,13 +134,13 @@ signoff-run:
 # the base, then the 1.0 GHz revision from its routed database; both sign-off configurations and every own check on both
 signoff: flow-routed gds views eco-1g views-1g
 	@failed=""; \
-	for check in $(SIGNOFF_CHECKS) signoff-1g $(ECO_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS) signoff-1g $(ECO_CHECKS) power-groups power-groups-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
-test: bench4 bench-lock-bad lock-time lock-time-bad handoff-tables-bad signoff-function flow-placed check-synth early check-floorplan check-floorplan-bad
+test: bench4 bench-lock-bad lock-time lock-time-bad handoff-tables-bad power-groups-bad power-locked-bad signoff-function flow-placed check-synth early check-floorplan check-floorplan-bad
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/lock_time $(BUILD)/signoff

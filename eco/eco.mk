@@ -18,7 +18,8 @@ ECO_ROUTE = $(FLOW_ENV) $(ECO_ENV) openroad -exit -no_init -threads $(ROUTE_THRE
 ECO_VIEWS_DIR = $(ECO_DIR)/views
 ECO_VIEWS_FILES = $(addprefix $(ECO_VIEWS_DIR)/batam_pcs,.lef .v .sdc _scan.sdc _SS.lib _FF.lib _SS.spef _FF.spef)
 ECO_SIGNOFF = $(BUILD)/signoff_1g
-ECO_CHECKS := checks-1g-clock checks-1g-routed checks-1g-scan-shift checks-1g-four-state checks-1g-count checks-1g-count-bad
+ECO_CHECKS := checks-1g-clock checks-1g-routed checks-1g-scan-shift checks-1g-four-state checks-1g-count checks-1g-count-bad \
+  checks-1g-hold-count
 
 .PHONY: eco-1g views-1g signoff-1g checks-1g all-1g $(ECO_CHECKS)
 .PRECIOUS: $(ECO_DIR)/%.def $(ECO_DIR)/%.v $(ECO_DIR)/%.lyt

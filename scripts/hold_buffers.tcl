@@ -1,17 +1,28 @@
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 
-# one repair step, by mode and corner: the database it read and the one it wrote
+# one repair step, by stage, mode and corner: the database it read and the one it wrote; an eco that repairs
+# hold in one session for both corners is timed that way when FLOW_CORNER is not given
+set stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "hold"}]
 set mode [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "func"}]
 set step_databases {
-  func,FF {scan_order/scan_order.odb hold/hold_func_FF.odb}
-  func,SS {hold/hold_func_FF.odb hold/hold_func.odb}
-  scan,FF {hold/hold_func.odb hold/hold_scan_FF.odb}
-  scan,SS {hold/hold_scan_FF.odb hold/hold.odb}
+  hold,func,FF {scan_order/scan_order.odb hold/hold_func_FF.odb}
+  hold,func,SS {hold/hold_func_FF.odb hold/hold_func.odb}
+  hold,scan,FF {hold/hold_func.odb hold/hold_scan_FF.odb}
+  hold,scan,SS {hold/hold_scan_FF.odb hold/hold.odb}
+  eco,func,both {detail_route/detail_route.odb eco/eco_func.odb}
+  eco,scan,both {eco/eco_func.odb eco/eco.odb}
+  eco,func,FF {eco/eco_repair.odb eco/eco_func_FF.odb}
+  eco,func,SS {eco/eco_func_FF.odb eco/eco_func.odb}
+  eco,scan,FF {eco/eco_func.odb eco/eco_scan_FF.odb}
+  eco,scan,SS {eco/eco_scan_FF.odb eco/eco.odb}
 }
-if {![dict exists $step_databases $mode,$corner]} {
-  error "HOLD_MODE $mode with FLOW_CORNER $corner is no step of the hold stage"
+if {$stage eq "eco" && ![info exists ::env(FLOW_CORNER)]} {
+  set corner both
 }
-lassign [dict get $step_databases $mode,$corner] base_database repaired_database
+if {![dict exists $step_databases $stage,$mode,$corner]} {
+  error "HOLD_STAGE $stage, HOLD_MODE $mode with FLOW_CORNER $corner is no repair step"
+}
+lassign [dict get $step_databases $stage,$mode,$corner] base_database repaired_database
 set base_database $flow_dir/$base_database
 set repaired_database $flow_dir/$repaired_database
 if {[info exists ::env(HOLD_BASE_DB)]} {
@@ -26,27 +37,62 @@ foreach database [list $base_database $repaired_database] {
   }
 }
 
-# repair_timing -hold in flow/hold.tcl works to this margin, so an endpoint below it was repaired
+# repair_timing -hold in flow/hold.tcl and flow/eco.tcl works to this margin, so an endpoint below it was repaired
 set hold_margin 10
 
-# timing before repair, set up as flow/hold.tcl sets it up so that the slack is the one the repair acted on
+# timing before repair, set up as flow/hold.tcl or flow/eco.tcl sets it up so that the slack is the one the
+# repair acted on
 read_technology
-read_libraries
+if {$corner eq "both"} {
+  read_libraries_both
+} else {
+  read_libraries
+}
 read_db $base_database
 set ::clock_tree_built 1
 read_constraints $project/constraints/$mode.sdc
+set port_clock [expr {$mode eq "func" ? "core_clk" : "scan_clk"}]
+set reference_before [array names ::clock_arrival::chosen $port_clock,*]
+if {[llength $reference_before] != 1} {
+  error "the constraints chose [llength $reference_before] reference registers for $port_clock, expected one"
+}
+set reference_before [string range [lindex $reference_before 0] [string length $port_clock,] end]
 set_rc
-set_wire_rc -clock -layer M5
+if {$stage eq "hold"} {
+  set_wire_rc -clock -layer M5
+}
 unset_case_analysis [get_ports scan_en]
 if {$mode eq "scan"} {
   set_input_delay -min 0 {*}$scan_arrival [get_ports scan_en]
   set_input_delay -max [expr {0.40 * $scan_period}] {*}$scan_arrival [get_ports scan_en]
 }
-estimate_parasitics -placement
+if {$stage eq "hold"} {
+  estimate_parasitics -placement
+} else {
+  if {$mode eq "scan"} {
+    set data_pins [lmap cell [get_cells -filter "ref_name =~ SDFH*" *] {get_pins "[get_full_name $cell]/D"}]
+    if {![llength $data_pins]} {
+      error "no scan flop data inputs found"
+    }
+    set_false_path -hold -to $data_pins
+  }
+  set spef $flow_dir/eco/routed.spef
+  if {[info exists ::env(HOLD_SPEF)]} {
+    set spef $::env(HOLD_SPEF)
+  }
+  if {![file exists $spef]} {
+    error "$spef is missing"
+  }
+  if {$corner eq "both"} {
+    read_spef -corner SS $spef
+    read_spef -corner FF $spef
+  } else {
+    read_spef $spef
+  }
+}
 set base_block [ord::get_db_block]
 
 # endpoint pins by kind
-set memories [list $deskew_memory $histogram_memory]
 set register_pins {}
 foreach pin [all_registers -edge_triggered -data_pins] {
   dict set register_pins [get_full_name $pin] [get_property $pin lib_pin_name]
@@ -151,7 +197,7 @@ proc launch_arrival {pin corner clock} {
 # path class by its ends; for a port the launch is the port's own arrival, input delay included, and the
 # uncertainty is net of clock reconvergence pessimism
 proc path_record {path_end} {
-  global memories register_pins
+  global deskew_memory histogram_memory register_pins
   set path [$path_end path]
   set start [get_property $path_end startpoint]
   set finish [get_property $path_end endpoint]
@@ -173,21 +219,20 @@ proc path_record {path_end} {
     set launch [launch_arrival $clock_pin $corner [get_name [get_property $path_end startpoint_clock]]]
   }
 
-  if {[$finish is_top_level_port]} {
-    set class unknown
-  } elseif {[get_property [get_cells -of_objects $finish] ref_name] in $memories} {
-    set class sram_pin
+  # ends that are neither a memory nor a register data pin, such as an output port, go to other
+  set master [expr {[$finish is_top_level_port] ? "" : [get_property [get_cells -of_objects $finish] ref_name]}]
+  if {$master eq $deskew_memory} {
+    set class deskew_sram
+  } elseif {$master eq $histogram_memory} {
+    set class histogram_sram
+  } elseif {$master eq "" || ![dict exists $register_pins $finish_name]} {
+    set class other
   } elseif {$from_port} {
     set class input_port
-  } elseif {![dict exists $register_pins $finish_name]} {
-    set class unknown
   } elseif {[dict get $register_pins $finish_name] in {SI SE}} {
     set class shift
   } else {
     set class register
-  }
-  if {$class eq "unknown"} {
-    error "the path from $start_name to $finish_name ends on no memory or register data pin"
   }
   set clocks "[get_name [get_property $path_end startpoint_clock]]>[get_name [get_property $path_end endpoint_clock]]"
   dict create start $start_name endpoint $finish_name class $class corner $corner clocks $clocks \
@@ -247,7 +292,8 @@ proc sink_records {name} {
 }
 
 # each buffer takes the class of the worst path through the pins it delays
-set classes {input_port sram_pin register shift}
+# shift comes last, since the hold-report target prints up to its clocks line
+set classes {input_port deskew_sram histogram_sram register other shift}
 set buffer_class {}
 set served {}
 set mixed 0
@@ -298,7 +344,7 @@ puts "hold buffers $mode $corner: [dict size $buffers] in [tcl::mathop::+ {*}[di
 puts "endpoints below the $hold_margin ps margin before repair: [dict size $short_endpoints],\
   [dict size $served] of them behind a buffer"
 puts "buffers whose pins carry more than one class: $mixed; buffers with no path below the margin: $over_margin"
-puts [format "%-11s %8s %7s %10s %10s %10s" class buffers chains endpoints worst_ps median_ps]
+puts [format "%-14s %8s %7s %10s %10s %10s" class buffers chains endpoints worst_ps median_ps]
 set examples {}
 foreach class $classes {
   set buffer_count [llength [lsearch -all -exact [dict values $buffer_class] $class]]
@@ -319,14 +365,14 @@ foreach class $classes {
     set worst_slack -
     set median_slack -
   }
-  puts [format "%-11s %8d %7d %10d %10s %10s" $class $buffer_count \
+  puts [format "%-14s %8d %7d %10d %10s %10s" $class $buffer_count \
     [expr {[dict exists $chains $class] ? [dict get $chains $class] : 0}] [llength $records] $worst_slack $median_slack]
   dict set class_records $class $records
 }
 
 # cause: what the required time holds above the arrival, by median over the class's endpoints
 puts ""
-puts [format "%-11s %9s %10s %8s %8s %14s %11s %11s" class launch_ps capture_ps data_ps hold_ps uncertainty_ps \
+puts [format "%-14s %9s %10s %8s %8s %14s %11s %11s" class launch_ps capture_ps data_ps hold_ps uncertainty_ps \
   skew_larger hold_larger]
 foreach class $classes {
   set records [dict get $class_records $class]
@@ -344,7 +390,7 @@ foreach class $classes {
   foreach key {launch capture data hold uncertainty} {
     lappend figures [median [lmap record $records {dict get $record $key}]]
   }
-  puts [format "%-11s %9.1f %10.1f %8.1f %8.1f %14.1f %11d %11d" $class {*}$figures $by_skew $by_hold]
+  puts [format "%-14s %9.1f %10.1f %8.1f %8.1f %14.1f %11d %11d" $class {*}$figures $by_skew $by_hold]
 }
 
 # launch and capture clocks
@@ -364,7 +410,100 @@ foreach class $classes {
   set worst [dict get $short_endpoints [lindex $endpoints 0]]
   puts [format "\n%s, worst endpoint: launch %.1f, data %.1f, capture %.1f, hold %.1f ps" $class \
     {*}[lmap key {launch data capture hold} {dict get $worst $key}]]
-  report_checks -path_delay min -to [get_pins $endpoints] -group_path_count 3 -endpoint_path_count 1 \
-    -format summary -digits 1
-  report_checks -path_delay min -to [get_pins [lindex $endpoints 0]] -format full -digits 1
+  set pins [concat [get_pins -quiet $endpoints] [get_ports -quiet $endpoints]]
+  report_checks -path_delay min -to $pins -group_path_count 3 -endpoint_path_count 1 -format summary -digits 1
+  report_checks -path_delay min -to [concat [get_pins -quiet [lindex $endpoints 0]] \
+    [get_ports -quiet [lindex $endpoints 0]]] -format full -digits 1
+}
+
+# clock arrival of the registers that capture input ports, against the mean of the port clock, at the fast
+# corner where the session has one; the constraints chose their reference register before any parasitics
+proc mid_arrival {pin clock corner} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals $clock $corner]} {
+    error "no $clock arrival at [get_full_name $pin] at corner $corner"
+  }
+  sta::time_sta_ui [dict get $arrivals $clock $corner]
+}
+# early and late arrival of the rising edge, which a hold check takes at launch and at capture
+proc early_late {pin clock corner} {
+  set vertex [lindex [$pin vertices] 0]
+  lmap side {min max} {
+    set times {}
+    dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+      if {$key eq [list $clock $corner rise]} {
+        lappend times $time
+      }
+    }
+    if {![llength $times]} {
+      error "no $side $clock arrival at [get_full_name $pin] at corner $corner"
+    }
+    sta::time_sta_ui [tcl::mathfunc::$side {*}$times]
+  }
+}
+lassign [::clock_arrival::measure $port_clock] -> -> means
+set port_corner [expr {[dict exists $means FF] ? "FF" : [lindex [dict keys $means] 0]}]
+set mean [sta::time_sta_ui [dict get $means $port_corner]]
+set reference_after [get_full_name [lindex [at_mean_arrival $port_clock] 3]]
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set port_registers {}
+set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
+  {^(clk|rst_n|axi_rst_n|scan_mode|scan_en)$}]
+foreach path_end [find_timing_paths -path_delay min -from [get_ports $inputs] -group_path_count 1000000 \
+                    -endpoint_path_count 1] {
+  set finish [get_property $path_end endpoint]
+  if {[$finish is_top_level_port] || [get_name [get_property $path_end endpoint_clock]] ne $port_clock} continue
+  set cell [get_full_name [get_cells -of_objects $finish]]
+  if {![dict exists $clock_pins $cell] || [get_property [get_cells $cell] ref_name] in [list $deskew_memory \
+        $histogram_memory]} continue
+  regsub {\[\d+\]$} [get_full_name [get_property $path_end startpoint]] {} interface
+  set slack [sta::time_sta_ui [$path_end slack]]
+  if {[dict exists $port_registers $cell] && [lindex [dict get $port_registers $cell] 2] <= $slack} continue
+  set clock_pin [dict get $clock_pins $cell]
+  dict set port_registers $cell [list $interface [mid_arrival $clock_pin $port_clock $port_corner] $slack \
+    [lindex [early_late $clock_pin $port_clock $port_corner] 1]]
+}
+puts "\ninput ports, $port_clock at $port_corner: mean arrival [format %.1f $mean] ps over every register"
+foreach {label pin_name} [list "reference without parasitics" $reference_before "reference with parasitics" \
+                            $reference_after] {
+  set arrival [mid_arrival [get_pins $pin_name] $port_clock $port_corner]
+  lassign [early_late [get_pins $pin_name] $port_clock $port_corner] early late
+  puts [format "%s: %s at %.1f ps (early %.1f, late %.1f), %+.1f ps from the mean" $label $pin_name $arrival \
+    $early $late [expr {$arrival - $mean}]]
+}
+set reference_early [lindex [early_late [get_pins $reference_before] $port_clock $port_corner] 0]
+puts "arrival against the mean; late_skew is the latest capture's late arrival less the reference's early one"
+puts [format "%-22s %9s %8s %8s %8s %9s %13s %12s" port registers min_ps median_ps max_ps spread_ps late_skew_ps \
+  below_margin]
+set groups {}
+dict for {cell record} $port_registers {
+  dict lappend groups [lindex $record 0] $record
+}
+if {![dict size $port_registers]} {
+  error "no register captures an input port on $port_clock"
+}
+dict set groups all [dict values $port_registers]
+foreach interface [concat [lsort [lsearch -all -inline -not -exact [dict keys $groups] all]] all] {
+  set offsets [lmap record [dict get $groups $interface] {expr {[lindex $record 1] - $mean}}]
+  set short 0
+  foreach record [dict get $groups $interface] {
+    if {[lindex $record 2] < $hold_margin} {
+      incr short
+    }
+  }
+  set low [tcl::mathfunc::min {*}$offsets]
+  set high [tcl::mathfunc::max {*}$offsets]
+  set late_skew [expr {[tcl::mathfunc::max {*}[lmap record [dict get $groups $interface] {lindex $record 3}]] \
+    - $reference_early}]
+  puts [format "%-22s %9d %+8.1f %+8.1f %+8.1f %9.1f %13.1f %12d" $interface [llength $offsets] $low [median $offsets] \
+    $high [expr {$high - $low}] $late_skew $short]
+}
+puts "end of input ports"
+foreach cell [lsort -dictionary [dict keys $port_registers]] {
+  lassign [dict get $port_registers $cell] interface arrival slack
+  puts [format "port register %s %s %.1f ps, %+.1f ps from the mean, hold slack %.1f ps" $cell $interface $arrival \
+    [expr {$arrival - $mean}] $slack]
 }
