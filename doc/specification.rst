@@ -821,6 +821,27 @@ over its cap.
 The core insertion delay must match that of the gearbox and decoder, which
 exchange data with the block without retiming.
 
+Hold repair and threshold voltage
+---------------------------------
+
+Hold is repaired with ``HB4xp67_ASAP7_75t_R``, a delay cell of 0.102 um2 that
+gives 47 ps at FF and 99 ps at SS with a 1.5 fF load, and leaks 28 pW at FF
+and 514 pW at SS. ``BUFx2_ASAP7_75t_L`` of 0.073 um2 gives 13.5 ps at FF. The
+platform bars every ``*xp*`` cell for its pin access on logic, which a lone
+delay cell on a data net does not need, so the flow frees this one cell for
+hold repair only and reads RVT for it. Each hold session works on one corner
+and one mode. Nets with less than 125 ps of functional setup slack at SS take
+no delay cell, because a scan-mode session times functional paths against the
+shift period and a fast session sees only fast setup.
+
+After routing the clock tree's register leaves and dummy loads go to LVT. At
+SS a ``BUFx12`` leaks 431 nW in SLVT and 68 nW in LVT, and the leaf stage adds
+about 14 ps to the insertion delay. The levels above the leaves, the clock
+gates, the divider path and the SRAMs' own buffers stay in SLVT. Logic with
+setup slack to spare at 1000 ps is then swapped from LVT to RVT on the routed
+database, keeping every endpoint 15 ps above the 1.0 GHz period, so that the
+revision's ECO still closes.
+
 Power
 -----
 
@@ -869,10 +890,11 @@ Sizes and margins
    * - deskew channel
      - 40 um x 4 x 21.6 um against 1,728 um2 for 20 um
      - 3,456 um2
-   * - hold buffers at SRAM pins
-     - 73 inputs per 128x64 macro x 5 buffers = 365 per macro, at
-       0.058 um2 (``HB1xp67``), along a 21.6 um pin edge at 50% density
-     - 2,920 in all, a strip about 2 um deep
+   * - hold cells at SRAM pins
+     - 73 inputs per 128x64 macro, 50 ps of macro hold against about 40 ps of
+       data path at FF, one or two ``HB4xp67`` (47 ps, 0.102 um2) each, along
+       a 21.6 um pin edge at 50% density
+     - up to 1,170 in all, a strip about 2 um deep
    * - SLVT share
      - about 54,000 instances, 20% at base against the 25% cap
      - 2,700 swaps

@@ -1,5 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/setup.tcl
-read_stage eco
+read_stage leakage
 
 # filler in every gap, in the threshold voltage of its neighbours; decaps are left out, since cells added
 # after routing can break spacing to its wires

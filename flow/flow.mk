@@ -148,12 +148,14 @@ $(FLOW_DIR)/eco/eco.odb: $(FLOW_DIR)/detail_route/detail_route.odb flow/extract.
 
 final: $(FLOW_DIR)/final/final.odb
 
-$(FLOW_DIR)/final/final.odb: $(FLOW_DIR)/eco/eco.odb flow/final.tcl $(FLOW_TCL_COMMON)
+include flow/leakage.mk
+
+$(FLOW_DIR)/final/final.odb: $(FLOW_DIR)/leakage/leakage.odb flow/final.tcl $(FLOW_TCL_COMMON)
 	$(call flow_stage,$@,$^,$(OPENROAD_RUN) -log $(FLOW_DIR)/final/final.log flow/final.tcl)
 
 $(FLOW_DIR)/final/final.def $(FLOW_DIR)/final/final.v: $(FLOW_DIR)/final/final.odb
 
-flow-routed: flow-placed cts scan_order hold global_route detail_route eco final
+flow-routed: flow-placed cts scan_order hold global_route detail_route eco leakage final
 
 # cell count against the plan and the SLVT share of the synthesized netlist
 check-synth: $(FLOW_DIR)/synth/1_synth.v

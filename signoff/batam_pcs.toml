@@ -71,3 +71,12 @@ scheme = "reset"
 from = ["axi_rst_n"]
 to = ["u_axi_rst_sync.chain"]
 reason = "asynchronous axi reset pin into a two-register synchronizer on axi_clk"
+
+# area and power recovery of release 1.1
+[[goal]]
+figure = "cell_area_um2"
+max = 7300
+
+[[goal]]
+figure = "power_mw"
+max = 71.5

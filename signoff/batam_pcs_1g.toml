@@ -105,6 +105,14 @@ reason = "asynchronous axi reset pin into a two-register synchronizer on axi_clk
 figure = "period_ns"
 max = 1.0
 
+[[goal]]
+figure = "cell_area_um2"
+max = 7300
+
+[[goal]]
+figure = "power_mw"
+max = 73.5
+
 # every instance that the rounds added, removed, resized or moved, as a share of the base's standard cells
 # (fill, taps and decaps are not counted); a resized cell that also moved counts twice
 [[goal]]
