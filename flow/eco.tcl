@@ -13,23 +13,32 @@ read_libraries
 read_db $::env(FLOW_INPUT)
 set block [ord::get_db_block]
 
-# clock leaves and dummy loads in LVT, before any timing: at SS a BUFx12 leaks 431 nW in SLVT and 68 nW in
-# LVT, and the leaf stage adds about 14 ps to a routed insertion delay of 319 ps against 350; the levels above
-# and the memories' own buffers stay in SLVT, and the footprints are equal, so the routing stands
+# clock leaves in LVT, before any timing: at SS a BUFx12 leaks 431 nW in SLVT and 68 nW in LVT, and the leaf
+# stage adds about 14 ps to a routed insertion delay of 319 ps against 350; the levels above and the memories'
+# own buffers stay in SLVT, and the footprints are equal
+# the tree builder's 666 dummy loads go, since the branch balancing after the tree already evens the leaves
+# (skew 64.0 ps without them against 65.8 with them, placement estimate at SS): they take 85 um2 and load the
+# clock nets that switch every cycle; their wires are routed again with the rest in the last step
+set removed 0
 if {$step eq "repair"} {
   source $project/flow/clock_tree.tcl
   set swapped 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match clkload* [$inst getName]] && [[output_iterm $inst] getNet] eq "NULL"} {
+      odb::dbInst_destroy $inst
+      incr removed
+      continue
+    }
     if {![string match *_ASAP7_75t_SL $master] || ![is_clock_buffer $inst]
         || [string match memory_clock_buffer_* [$inst getName]]} continue
-    set net [[output_iterm $inst] getNet]
-    if {$net eq "NULL" || [drives_registers $net]} {
+    set output [[output_iterm $inst] getNet]
+    if {$output ne "NULL" && [drives_registers $output]} {
       $inst swapMaster [[ord::get_db] findMaster [string map {_75t_SL _75t_L} $master]]
       incr swapped
     }
   }
-  puts "eco: $swapped clock leaves and dummy loads to LVT"
+  puts "eco: $swapped clock leaves to LVT, $removed dummy loads removed"
 }
 set ::clock_tree_built 1
 read_constraints $project/constraints/$mode.sdc
@@ -90,8 +99,8 @@ if {$step eq "repair"} {
 }
 detailed_placement
 
-# new and changed cells
-set changed 0
+# new, changed and removed cells
+set changed $removed
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "LOCKED"} {
