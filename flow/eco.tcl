@@ -20,6 +20,26 @@ set block [ord::get_db_block]
 # (skew 64.0 ps without them against 65.8 with them, placement estimate at SS): they take 85 um2 and load the
 # clock nets that switch every cycle; their wires are routed again with the rest in the last step
 set removed 0
+
+# an input port's net has one load, its port buffer, so a hold cell there delays every path from the port
+proc keep_port_nets {} {
+  global port_nets
+  set port_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" && ![[$bterm getNet] isDoNotTouch]} {
+      [$bterm getNet] setDoNotTouch 1
+      lappend port_nets [$bterm getNet]
+    }
+  }
+}
+
+proc release_port_nets {} {
+  global port_nets
+  foreach net $port_nets {
+    $net setDoNotTouch 0
+  }
+}
+
 if {$step eq "repair"} {
   source $project/flow/clock_tree.tcl
   set swapped 0
@@ -71,12 +91,21 @@ if {$step eq "repair"} {
   set_case_analysis 0 [get_ports scan_mode]
   repair_timing -setup -setup_margin 0
 } elseif {$mode eq "func"} {
-  # scan_en free, so that shift paths keep their hold margin
+  # scan_en free, so that shift paths keep their hold margin; at FF the late derate of 2 on data cells brings
+  # their delays near SS and the 100 ps margin covers the rest of the hold cell's own delay there (47 ps at FF,
+  # up to 115 ps at SS), so that no hold cell goes in front of a load that is short of setup at SS, while the
+  # other loads of the same net can still take one
   unset_case_analysis [get_ports scan_en]
   use_hold_cell
-  guard_setup_paths
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-  release_setup_paths
+  keep_port_nets
+  if {$corner eq "FF"} {
+    set_timing_derate -late -data -cell_delay 2.0
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 100
+    set_timing_derate -late -data -cell_delay 1.05
+  } else {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  }
+  release_port_nets
 } else {
   # shift paths only: scan_en is left free so that the clock gates pass their edges in the timer, and the
   # flops' data inputs, which capture in functional mode and were repaired there, are left out of hold here
@@ -94,7 +123,9 @@ if {$step eq "repair"} {
   report_worst_slack -min
   use_hold_cell
   guard_setup_paths
+  keep_port_nets
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  release_port_nets
   release_setup_paths
 }
 detailed_placement
