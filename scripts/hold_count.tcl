@@ -141,8 +141,12 @@ foreach stage $stages {
       }
     }
   }
-  if {[llength $found] != $logged} {
+  # repair_timing's RSZ-0032 line has been seen to count fewer buffers than its step added (81 against 95 in
+  # the ECO's fast step), so the database gives the count, and a step with fewer than its line fails
+  if {$kind eq "repair" ? ([llength $found] < $logged) : ([llength $found] != $logged)} {
     lappend failures "$label added [llength $found] instances named as hold buffers, but its record gives $logged"
+  } elseif {[llength $found] != $logged} {
+    puts "note: $label added [llength $found] instances named as hold buffers, its record gives $logged"
   }
   set removed 0
   foreach name [dict keys $hold_buffers] {
