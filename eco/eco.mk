@@ -48,9 +48,13 @@ $(ECO_DIR)/base/base.spef: $(ECO_DIR)/base/base.odb flow/extract.tcl flow/setup.
 # one round: $(1) number, $(2) input folder and name
 define eco_round
 $(ECO_DIR)/round$(1)/round$(1).odb: $(ECO_DIR)/$(2).odb $(ECO_DIR)/$(2).spef $(ECO_DIR)/base/base.odb \
-  $(ECO_DIR)/settings.txt eco/round.tcl eco/changes.tcl $(FLOW_TCL_COMMON)
-	$$(call flow_stage,$$@,$$^,ECO_ROUND=$(1) ECO_ROUND_DIR=$(ECO_ABS)/round$(1) ECO_INPUT=$(ECO_ABS)/$(2).odb \
+  $(ECO_DIR)/settings.txt eco/round.tcl eco/changes.tcl eco/hold_misses.tcl $(FLOW_TCL_COMMON)
+	$$(call flow_stage,$$@,$$^,CHECK_DB=$(ECO_ABS)/$(2).odb CHECK_SPEF=$(ECO_ABS)/$(2).spef FLOW_CORNER=FF \
+	  CHECK_OUTPUT=$(ECO_ABS)/round$(1)/hold_misses.txt $(ECO_RUN) -log $(ECO_DIR)/round$(1)/hold_misses.log \
+	  eco/hold_misses.tcl \
+	  && ECO_ROUND=$(1) ECO_ROUND_DIR=$(ECO_ABS)/round$(1) ECO_INPUT=$(ECO_ABS)/$(2).odb \
 	  ECO_SPEF=$(ECO_ABS)/$(2).spef ECO_BASE=$(ECO_ABS)/base/base.odb ECO_OUTPUT=$(ECO_ABS)/round$(1)/round$(1) \
+	  ECO_HOLD_MISSES=$(ECO_ABS)/round$(1)/hold_misses.txt \
 	  $(ECO_ROUTE) -log $(ECO_DIR)/round$(1)/round.log eco/round.tcl)
 
 $(ECO_DIR)/round$(1)/round$(1).spef: $(ECO_DIR)/round$(1)/round$(1).odb flow/extract.tcl flow/setup.tcl

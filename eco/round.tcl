@@ -473,11 +473,19 @@ foreach endpoint $endpoints {
     [get_property $endpoint slack_max]]
 }
 
-# hold: a buffer ahead of each endpoint that misses, while its setup keeps the margin
+# hold: a buffer ahead of each endpoint that misses at FF alone (eco/hold_misses.tcl), while its setup keeps
+# the margin; this session holds both corners, which mixes the divided clock's latencies
+set channel [open $::env(ECO_HOLD_MISSES)]
+set hold_misses [split [string trim [read $channel]] \n]
+close $channel
 set hold_buffers 0
 foreach path [worst_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0 \
   -sort_by_slack] {
   set endpoint [dict get $path end]
+  if {[get_full_name $endpoint] ni $hold_misses} {
+    puts "hold: [get_full_name $endpoint] misses by [get_property $endpoint slack_min] ps only with both corners, left"
+    continue
+  }
   if {[is_port $endpoint]} {
     puts "hold: [get_full_name $endpoint] misses by [get_property $endpoint slack_min] ps at a port, left"
     continue
