@@ -131,6 +131,26 @@ last stage, without the 3,591.5 um2 of SRAMs.
      - 0
      - 7,458.7
      - r09_release.rst
+   * - r10
+     - 7da9d39
+     - no flow run: hold cells and power of r09 read by class, group and kind
+     - +57.4 (960 MHz), +36.5 (1.0 GHz)
+     - 0
+     - +5.9 (FF, scan); +6.4 (FF, func)
+     - 0
+     - 0
+     - 7,458.7
+     - r10_baseline.rst
+   * - r11
+     - f8288f7 (flow), trial build
+     - hold cell, one-corner ECO, clock leaves in LVT, dummy loads out, leakage stage, both sign-off runs with --record
+     - +40.0 (960 MHz), +15.7 (1.0 GHz)
+     - 0
+     - +6.1 (FF, func and scan)
+     - 0
+     - 0
+     - 7,260.5
+     - r11_recovery.rst
 
 From r05 on, timing is sign-off's own, from its extraction of the layout with
 propagated clocks; DRC is the count that sign-off judges.

@@ -45,7 +45,7 @@ def classify(instance, cell, kind):
         return "clock tree and clock gates"
     if FILL_TAP.match(cell):
         return "fill and tap cells"
-    if HOLD_NAME.match(instance) and cell.startswith("BUF"):
+    if HOLD_NAME.match(instance) and cell.startswith(("BUF", "HB")):
         return "hold buffers"
     if kind == "hold":
         raise TableError(f"{instance} ({cell}) was added by hold repair but is not named holdN")

@@ -104,10 +104,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# port buffers: buffers joined to a port through buffers alone, since hold repair chains its own buffers
-# between a port and the buffer that buffer_ports placed there
+# port buffers: buffers joined to a port through buffers and delay cells alone, since hold repair chains its own
+# cells between a port and the buffer that buffer_ports placed there
 proc is_buffer {inst} {
-  string match {BUF*} [[$inst getMaster] getName]
+  set master [[$inst getMaster] getName]
+  expr {[string match {BUF*} $master] || [string match {HB*} $master]}
 }
 
 proc pin_net {inst pin} {
