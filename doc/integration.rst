@@ -52,16 +52,16 @@ the chip's clock tree must deliver ``clk`` to their registers with the same
 mean insertion delay as the block's own tree. The port budgets below count
 from that mean arrival.
 
-.. table:: Clock arrival at the block's registers from the ``clk`` pin, with derates (both revisions)
+.. table:: Clock arrival at the block's registers from the ``clk`` pin, with derates (both revisions, run r11)
 
    ===========================  ========  ========  ========
    quantity                     SS        TT        FF
    ===========================  ========  ========  ========
-   core registers, mean         266.5 ps  204.6 ps  170.5 ps
-   AXI registers, mean          281.0 ps  213.4 ps  175.4 ps
-   core registers, earliest     257.3 ps            161.0 ps
-   core registers, latest       318.9 ps            201.9 ps
-   AXI registers, latest        305.9 ps            191.8 ps
+   core registers, mean         271.6 ps  207.2 ps  171.4 ps
+   AXI registers, mean          291.2 ps  219.2 ps  178.3 ps
+   core registers, earliest     267.3 ps            163.2 ps
+   core registers, latest       328.1 ps            204.3 ps
+   AXI registers, latest        318.3 ps            195.2 ps
    ===========================  ========  ========  ========
 
 The means are those that sign-off uses as the reference of the port budgets.
@@ -72,7 +72,7 @@ to 80 ps.
 ``axi_clk`` is ``clk`` divided by two inside the block and leaves on
 ``axi_clk_out``. The AXI4-Lite interconnect must be clocked from
 ``axi_clk_out`` or from a clock of the same phase. Its rising edge leaves the
-port 251 ps at SS and 153 ps at FF after the rising edge of ``clk`` at the
+port 258 ps at SS and 156 ps at FF after the rising edge of ``clk`` at the
 pin, at a load of 4 fF, so a register of the interconnect sees that delay
 plus its own tree.
 Each core reset can stretch one low phase of ``axi_clk`` by one ``clk`` cycle,
@@ -107,7 +107,7 @@ A positive setup slack is time that the block leaves unused, and the budget
 does not grow by it.
 
 The ``s_axi_*`` budgets count from the mean arrival at the AXI registers,
-which is 30 ps after the ``axi_clk_out`` edge at SS and 22 ps after it at FF.
+which is 33 ps after the ``axi_clk_out`` edge at SS and 22 ps after it at FF.
 An interconnect register clocked from ``axi_clk_out`` through a tree of
 latency L launches L - 30 ps after that reference at SS, and its path into the
 block has the budget less that difference.
@@ -209,10 +209,10 @@ from its M7 straps. The chip's own drop at the block pins adds to it.
    * - figure
      - 960 MHz
      - 1.0 GHz
-   * - power with the workload, SS
-     - 72.5 mW
-     - 74.5 mW
-   * - static IR drop, worst rail
+   * - power with the workload, SS (run r11)
+     - 68.7 mW
+     - 70.6 mW
+   * - static IR drop, worst rail (run r11)
      - 1.10% (6.9 mV, VDD)
      - 1.13% (7.1 mV, VDD)
 
@@ -234,7 +234,7 @@ from that view with 10% derates in place of 5%, so every figure on a path
 that starts or ends at an SRAM is an estimate. That includes the setup and
 hold slack of the deskew and histogram memories and the arcs of the block's
 Liberty models that pass through an SRAM. The SRAM power (49.6 mW of the
-72.5 mW at 960 MHz) rests on the same typical views and on the per-macro
+68.7 mW at 960 MHz) rests on the same typical views and on the per-macro
 figures above, so the block's power and IR drop are estimates as well. The SRAMs have
 no layout, and their cells in the GDS are empty, so the chip's GDS merge must
 bring the memories' own layout.

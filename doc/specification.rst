@@ -834,13 +834,15 @@ and one mode. Nets with less than 125 ps of functional setup slack at SS take
 no delay cell, because a scan-mode session times functional paths against the
 shift period and a fast session sees only fast setup.
 
-After routing the clock tree's register leaves and dummy loads go to LVT. At
-SS a ``BUFx12`` leaks 431 nW in SLVT and 68 nW in LVT, and the leaf stage adds
-about 14 ps to the insertion delay. The levels above the leaves, the clock
-gates, the divider path and the SRAMs' own buffers stay in SLVT. Logic with
-setup slack to spare at 1000 ps is then swapped from LVT to RVT on the routed
-database, keeping every endpoint 15 ps above the 1.0 GHz period, so that the
-revision's ECO still closes.
+After routing, every tree buffer that clocks a register goes to LVT, the root
+buffer among them since it clocks the divider register, and the tree
+builder's dummy loads are removed, since the branch balancing already evens
+the leaves. At SS a ``BUFx12`` leaks 431 nW in SLVT and 68 nW in LVT, and the
+leaf stage adds about 10 ps to the insertion delay. The other levels, the
+clock gates, the divider path and the SRAMs' own buffers stay in SLVT. Logic
+with setup slack to spare at 1000 ps is then swapped from LVT to RVT on the
+routed database, keeping every endpoint 15 ps above the 1.0 GHz period, so
+that the revision's ECO still closes.
 
 Power
 -----
