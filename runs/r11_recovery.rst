@@ -6,7 +6,10 @@ Trial of the flow of release 1.1 on the unchanged netlist and placement of
 r09 (RTL of 2e3bb28, the same constraints, budgets, uncertainties and
 derates). Synthesis was kept from r09, and every stage from the floorplan on
 ran again with the new scripts; floorplan to scan reorder gave the same logs
-and figures as r09. Each idea was judged at the hold stage or at global
+and figures as r09. Those stages ran with an earlier state of
+flow/setup.tcl, which differed only in the hold-guard procedures that they
+do not call, and their content hashes were renewed by hand instead of
+running them a third time. Each idea was judged at the hold stage or at global
 route, and only the last set was routed. The routed database then went
 through the ECO stage, the new leakage stage, fill, GDS, views and the 1.0
 GHz round, and both sign-off configurations ran with ``--record``.
@@ -263,6 +266,15 @@ ps, and kept every endpoint 15 ps above the 1.0 GHz period.
         ...                                    40.0 ps slack (MET)
 
 Not run or not checked: the trial kept r09's synthesis and restarted stages
-whose scripts changed, so it is no clean run; ``signoff run --release`` was
-not run; the hold cells' class split of the ECO steps is by the project's own
-extraction.
+whose scripts changed, so it is no clean run; the hold cells' class split of
+the ECO steps is by the project's own extraction.
+
+A clean ``make signoff`` of commit 0656075 was started beside the trial and
+was killed by the kernel, out of memory, in its detailed route, while the
+trial's first 1.0 GHz round was routing the hold buffers that it had added
+for the two-corner misses (commit f8288f7 removed their cause):
+
+.. code-block:: text
+
+   Out of memory: Killed process 20071 (openroad.bin) total-vm:20875008kB, anon-rss:20124204kB
+   make: *** [flow/flow.mk:122: build/flow/detail_route/detail_route.odb] Error 137
