@@ -170,6 +170,14 @@ runs/signoff.csv:
    SIGNOFF PASS batam_pcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS batam_pcs-1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+``signoff run --release`` then ran on the same build for both, each in its
+own output folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS batam_pcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS batam_pcs-1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The 1.0 GHz round found no endpoint under its margins at FF alone (worst
 setup +15.7 ps at 1000 ps, hold +6.1 ps) and changed no cell. Every own check
 of ``make signoff`` passed on both revisions in the trial build (lock time,
@@ -219,6 +227,9 @@ self-test). Before and after, from sign-off unless marked own:
    * - leakage, all, 960 MHz
      - 2.301 mW
      - 1.702 mW
+   * - power of the locked traffic, own, 960 MHz and 1.0 GHz
+     - 73.231 mW, 75.257 mW
+     - 69.332 mW, 71.220 mW
    * - setup, func, SS, 1041.667 ps
      - +57.4 ps
      - +40.0 ps

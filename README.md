@@ -8,7 +8,7 @@ Batam-PCS is the receive side of one 200GBASE-R port: it takes two 128-bit PAM4 
 
 Release 1.0 is commit add3df8. From a clean checkout of it, beside the locked limits and in an empty build folder, one `make signoff` (run r09, runs/r09_release.rst) built both revisions and gave SIGNOFF PASS for `batam_pcs` and for `batam_pcs-1g`, with every own check passed, and `signoff run --release` passed on both.
 
-Release 1.1 recovers area and power in the flow alone, with the RTL, constraints and targets of release 1.0. Its flow is that of commit f8288f7, and it has been run once, as the trial r11 (runs/r11_recovery.rst): both sign-off configurations gave SIGNOFF PASS with their goals, and every own check passed. Release 1.1 is not yet stated, since the clean `make signoff` of its release commit has not run: the first attempt was killed by the kernel out of memory in detailed routing, beside the trial's 1.0 GHz round, which was routing at the time (see below).
+Release 1.1 recovers area and power in the flow alone, with the RTL, constraints and targets of release 1.0. Its flow is that of commit f8288f7, and it has been run once, as the trial r11 (runs/r11_recovery.rst): both sign-off configurations gave SIGNOFF PASS with their goals, and every own check passed. `signoff run --release` on the trial build then passed on both configurations, record included. Release 1.1 is not yet stated, since the clean `make signoff` of its release commit has not run: the first attempt was killed by the kernel out of memory in detailed routing, beside the trial's 1.0 GHz round, which was routing at the time (see below).
 
 | target | specification | release 1.0 (r09), 960 MHz | release 1.0 (r09), 1.0 GHz | release 1.1 candidate (r11), 960 MHz | release 1.1 candidate (r11), 1.0 GHz |
 |---|---|---|---|---|---|
@@ -32,7 +32,8 @@ Release 1.1 recovers area and power in the flow alone, with the RTL, constraints
 | lock time | 2 marker periods with 8 searchers, 4 with 4 | AM_PERIOD + 19 words at 8, 2 x AM_PERIOD + 24 at 6, 2 x AM_PERIOD + 26 at 4 | the same RTL | the same RTL | the same RTL |
 | coverage | 90% of lines and branches | 99.3% and 98.5% | the same | 99.3% and 98.5% | the same |
 | mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 and 20 of 20 | the same | 29 of 30 and 20 of 20 | the same |
-| sign-off | SIGNOFF PASS | PASS, 29; `--release` passed | PASS, 30; `--release` passed | PASS, 28 (record written); `--release` not run | PASS, 29 (record written); `--release` not run |
+| power of the locked traffic (own, workload after every lane is locked) | | 73.2 mW (r10) | 75.3 mW (r10) | 69.3 mW | 71.2 mW |
+| sign-off | SIGNOFF PASS | PASS, 29; `--release` passed | PASS, 30; `--release` passed | PASS, 28 (record written); `--release` on the trial build passed (29) | PASS, 29 (record written); `--release` on the trial build passed (30) |
 
 ## What is closed and open
 
