@@ -132,12 +132,19 @@ signoff-run:
 	tail -n 1 $(BUILD)/signoff_run.log | grep -q '^SIGNOFF PASS'
 
 # the base, then the 1.0 GHz revision from its routed database; both sign-off configurations and every own check on both
+# the two sign-off runs and the own checks run side by side, each stream in order, with a log for each check
+# that is printed once all have ended; the power groups need both sign-off runs
+SIGNOFF_LOGS = $(BUILD)/signoff_checks
+
 signoff: flow-routed gds views eco-1g views-1g
-	@failed=""; \
-	for check in $(SIGNOFF_CHECKS) signoff-1g $(ECO_CHECKS) power-groups power-groups-bad; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	stream() { for check in "$$@"; do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1 || echo $$check >> $(SIGNOFF_LOGS)/failed; \
+	  echo $$check >> $(SIGNOFF_LOGS)/order; done; }; \
+	stream signoff-run & stream signoff-1g & stream $(filter-out signoff-run,$(SIGNOFF_CHECKS)) $(ECO_CHECKS) & wait; \
+	stream power-groups power-groups-bad; \
+	for check in $$(cat $(SIGNOFF_LOGS)/order); do echo "== $$check"; cat $(SIGNOFF_LOGS)/$$check.log; done; \
+	if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
 test: bench4 bench-lock-bad lock-time lock-time-bad handoff-tables-bad power-groups-bad power-locked-bad signoff-function flow-placed check-synth early check-floorplan check-floorplan-bad

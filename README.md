@@ -68,7 +68,7 @@ test command: `make -j3 test`
 | `make gds`, `make views` | the base's GDS and hand-off views: abstract LEF, netlist, Liberty and SPEF at SS and FF, and the SDC of both modes |
 | `make eco-1g`, `make views-1g` | the 1.0 GHz ECO rounds on a copy of the routed database, with their timing and change counts, and the revision's GDS and views |
 | `make signoff-1g`, `make checks-1g` | the whole sign-off run of `batam_pcs-1g`, and the own checks on the revision |
-| `make signoff` | everything from a clean checkout: the base to GDS and views, the whole `signoff run` of `batam_pcs`, the own checks, then the ECO rounds, the revision's views, its sign-off run and own checks; it fails if any of them fails, and each sign-off run passes only on SIGNOFF PASS; about 2 hours 40 minutes in release 1.0 and, from r11's stage times, about 3 hours 20 minutes with the leakage stage, with 14 threads for detailed routing and 8 sign-off jobs; no other routing session may run beside it, since two routes exceed the machine's memory |
+| `make signoff` | everything from a clean checkout: the base to GDS and views, the ECO rounds and the revision's views, then the whole `signoff run` of `batam_pcs`, that of `batam_pcs-1g` and the own checks of both revisions side by side (a log for each under build/signoff_checks, printed at the end), then the power groups; it fails if any of them fails, and each sign-off run passes only on SIGNOFF PASS. On r11's build the checks took 22 minutes side by side, and the flow about 2 hours 10 minutes with 14 threads for detailed routing; no other routing session may run beside it, since two routes exceed the machine's memory |
 | `make handoff-tables` | the pin map and measured port timing of both revisions for doc/integration.rst, from the views and sign-off runs |
 | `make hold-report`, `make hold-report-eco` | the hold cells of the hold stage's and of the ECO stage's steps by endpoint class |
 | `make hold-count`, `make checks-1g-hold-count` | the hold cells of every stage in the final database of each revision against the 2,086 limit (`hold-count-bad` must fail) |
