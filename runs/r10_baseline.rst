@@ -114,8 +114,10 @@ func.sdc gives an input delay. The causes by class:
   latency comes from FF and its late one from SS, so 335 of the 537 buffers
   went on register paths, mostly in the AXI domain, that meet hold in each
   corner alone.
-- Shift and register paths. Chains cross clock leaves, and neighbouring
-  leaves differ by up to 22 ps at FF.
+- Shift and register paths. At the hold stage their capture registers are
+  clocked on average 22 to 27 ps after the launching ones at FF, early
+  against late arrival with derates, since chains and logic cross clock
+  leaves (``make hold-report``, the same input database in r11).
 
 Power
 =====
