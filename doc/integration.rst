@@ -52,7 +52,7 @@ the chip's clock tree must deliver ``clk`` to their registers with the same
 mean insertion delay as the block's own tree. The port budgets below count
 from that mean arrival.
 
-.. table:: Clock arrival at the block's registers from the ``clk`` pin, with derates (both revisions, run r11)
+.. table:: Clock arrival at the block's registers from the ``clk`` pin, with derates (both revisions, runs r11 and r12)
 
    ===========================  ========  ========  ========
    quantity                     SS        TT        FF
@@ -209,10 +209,10 @@ from its M7 straps. The chip's own drop at the block pins adds to it.
    * - figure
      - 960 MHz
      - 1.0 GHz
-   * - power with the workload, SS (run r11)
+   * - power with the workload, SS (runs r11 and r12)
      - 68.7 mW
      - 70.6 mW
-   * - static IR drop, worst rail (run r11)
+   * - static IR drop, worst rail (runs r11 and r12)
      - 1.10% (6.9 mV, VDD)
      - 1.13% (7.1 mV, VDD)
 

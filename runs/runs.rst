@@ -151,6 +151,16 @@ last stage, without the 3,591.5 um2 of SRAMs.
      - 0
      - 7,260.5
      - r11_recovery.rst
+   * - r12
+     - 94e340d
+     - release 1.1: make signoff from a clean checkout, then signoff run --release on both configurations
+     - +40.0 (960 MHz), +15.7 (1.0 GHz)
+     - 0
+     - +6.1 (FF, func and scan)
+     - 0
+     - 0
+     - 7,260.5
+     - r12_release_1_1.rst
 
 From r05 on, timing is sign-off's own, from its extraction of the layout with
 propagated clocks; DRC is the count that sign-off judges.

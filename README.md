@@ -2,15 +2,15 @@
 
 Batam-PCS is the receive side of one 200GBASE-R port: it takes two 128-bit PAM4 lane words per cycle from the SerDes gearbox, recovers the eight PCS lanes, locks to each lane's alignment marker at any bit offset, removes the skew between lanes in SRAM, restores lane order and hands two RS(544,514) codeword streams to the FEC decoder. PRBS13 checkers and per-lane histograms of the decoder's corrected-symbol reports drive a link-training sequencer, and the registers sit on AXI4-Lite. It is one flat level, `batam_pcs`, in ASAP7, with about 50,000 cells and ten SRAMs, in two revisions from one routed database: 960 MHz for first silicon (`batam_pcs`) and 1.0 GHz by timing ECO (`batam_pcs-1g`).
 
-<img src="runs/r11/layout_small.png" alt="routed layout of batam_pcs, release 1.1 candidate (run r11)" width="480">
+<img src="runs/r11/layout_small.png" alt="routed layout of batam_pcs, release 1.1 (runs r11 and r12, whose pictures are byte-identical)" width="480">
 
 ## Releases
 
-Release 1.0 is commit add3df8. From a clean checkout of it, beside the locked limits and in an empty build folder, one `make signoff` (run r09, runs/r09_release.rst) built both revisions and gave SIGNOFF PASS for `batam_pcs` and for `batam_pcs-1g`, with every own check passed, and `signoff run --release` passed on both.
+Release 1.1 is commit 94e340d. It recovers area and power in the flow alone, with the RTL, constraints and targets of release 1.0: hold repair with one RVT delay cell behind a setup guard, the ECO stage one corner a session, the clock tree's register leaves in LVT without dummy loads, and LVT logic with setup slack to spare swapped to RVT after routing (runs/r10_baseline.rst, runs/r11_recovery.rst). From a clean checkout of 94e340d, beside the locked limits and in an empty build folder, one `make signoff` (run r12, runs/r12_release_1_1.rst) built both revisions and gave SIGNOFF PASS for `batam_pcs` (29 passed, goals 5 of 5) and for `batam_pcs-1g` (30 passed, goals 7 of 7), with every own check passed, and `signoff run --release` passed on both. Every figure equals that of the trial r11, and the routed layout picture is byte-identical.
 
-Release 1.1 recovers area and power in the flow alone, with the RTL, constraints and targets of release 1.0. Its flow is that of commit f8288f7, and it has been run once, as the trial r11 (runs/r11_recovery.rst): both sign-off configurations gave SIGNOFF PASS with their goals, and every own check passed. `signoff run --release` on the trial build then passed on both configurations, record included. Release 1.1 is not yet stated, since the clean `make signoff` of its release commit has not run: the first attempt was killed by the kernel out of memory in detailed routing, beside the trial's 1.0 GHz round, which was routing at the time (see below).
+The previous release, 1.0, is commit add3df8: its clean `make signoff` (run r09, runs/r09_release.rst) gave SIGNOFF PASS for both configurations, and `signoff run --release` passed on both. Its figures stand in the release 1.0 columns below.
 
-| target | specification | release 1.0 (r09), 960 MHz | release 1.0 (r09), 1.0 GHz | release 1.1 candidate (r11), 960 MHz | release 1.1 candidate (r11), 1.0 GHz |
+| target | specification | release 1.0 (r09), 960 MHz | release 1.0 (r09), 1.0 GHz | release 1.1 (r12), 960 MHz | release 1.1 (r12), 1.0 GHz |
 |---|---|---|---|---|---|
 | core clock, SS 0.63 V 100 C, OCV | 960 MHz (1041.667 ps), then 1.0 GHz | setup +57.4 ps, TNS 0 | setup +36.5 ps, TNS 0 | setup +40.0 ps, TNS 0 | setup +15.7 ps, TNS 0 |
 | AXI clock | core clock / 2 | 2083.333 ps, met | 2000 ps, met | met | met |
@@ -32,18 +32,17 @@ Release 1.1 recovers area and power in the flow alone, with the RTL, constraints
 | lock time | 2 marker periods with 8 searchers, 4 with 4 | AM_PERIOD + 19 words at 8, 2 x AM_PERIOD + 24 at 6, 2 x AM_PERIOD + 26 at 4 | the same RTL | the same RTL | the same RTL |
 | coverage | 90% of lines and branches | 99.3% and 98.5% | the same | 99.3% and 98.5% | the same |
 | mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 and 20 of 20 | the same | 29 of 30 and 20 of 20 | the same |
-| power of the locked traffic (own, workload after every lane is locked) | | 73.2 mW (r10) | 75.3 mW (r10) | 69.3 mW | 71.2 mW |
-| sign-off | SIGNOFF PASS | PASS, 29; `--release` passed | PASS, 30; `--release` passed | PASS, 28 (record written); `--release` on the trial build passed (29) | PASS, 29 (record written); `--release` on the trial build passed (30) |
+| power of the locked traffic (own, `make power-locked`, workload after every lane is locked) | | 73.2 mW (r10) | 75.3 mW (r10) | 69.3 mW | 71.2 mW |
+| sign-off | SIGNOFF PASS | PASS, 29; `--release` passed | PASS, 30; `--release` passed | PASS, 29; `--release` passed | PASS, 30; `--release` passed |
 
 ## What is closed and open
 
 RTL freeze: the RTL of commit 2e3bb28. A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the specification and interface (doc/), the Murphi models, the reference model and case generator, the RTL of every unit at full size, the self-checking bench with the lock-time unit test, the constraints of both modes with the period as a variable, the fixed outline, the flow from synthesis to GDS, the 1.0 GHz timing ECO as scripted rounds on a copy of the routed database (eco/), the hand-off views of both revisions, and the integration notes. For release 1.1 the flow repairs hold with one RVT delay cell behind a setup guard, runs its ECO stage one corner a session, takes the clock tree's register leaves to LVT and its dummy loads out, and swaps LVT logic with setup slack to spare to RVT after routing (runs/r10_baseline.rst, runs/r11_recovery.rst). The pending list is empty.
+Closed: the specification and interface (doc/), the Murphi models, the reference model and case generator, the RTL of every unit at full size, the self-checking bench with the lock-time unit test, the constraints of both modes with the period as a variable, the fixed outline, the flow from synthesis to GDS, the 1.0 GHz timing ECO as scripted rounds on a copy of the routed database (eco/), the hand-off views of both revisions, and the integration notes. Release 1.1's area and power recovery and its goals (cell area at most 7,300 um2, power at most 71.5 and 73.5 mW, at most 2,086 hold cells), with its clean run r12. The pending list is empty.
 
 Open and noticed:
-- Release 1.1's clean run. The flow of commit f8288f7 has run once, as the trial r11, in a build that kept r09's synthesis and restarted stages when their scripts changed. The clean `make signoff` of the release commit and `signoff run --release` on both configurations have not run.
-- The trial's 1.0 GHz round first added hold buffers and a route for 31 core-to-AXI misses of up to 49.7 ps that only a session with both corners shows; the rounds now repair only what FF shows alone (commit f8288f7).
+- In the trial r11, the 1.0 GHz round first added hold buffers and a route for 31 core-to-AXI misses of up to 49.7 ps that only a session with both corners shows; the rounds now repair only what FF shows alone (commit f8288f7).
 - The ECO stage's fast functional step added 95 hold cells while its RSZ-0032 line reported 81; the hold-buffer count takes the database's figure.
 - Hold at FF has the least margin: +6.1 ps in both modes.
 - The SRAM inputs and input ports still take one or two hold cells each: the port registers sit at the mean clock arrival, and the need comes from the derates and uncertainty; the two forms of memory lead that were tried either broke the insertion cap or clocked the memories later (runs/r11_recovery.rst).
@@ -68,7 +67,7 @@ test command: `make -j3 test`
 | `make gds`, `make views` | the base's GDS and hand-off views: abstract LEF, netlist, Liberty and SPEF at SS and FF, and the SDC of both modes |
 | `make eco-1g`, `make views-1g` | the 1.0 GHz ECO rounds on a copy of the routed database, with their timing and change counts, and the revision's GDS and views |
 | `make signoff-1g`, `make checks-1g` | the whole sign-off run of `batam_pcs-1g`, and the own checks on the revision |
-| `make signoff` | everything from a clean checkout: the base to GDS and views, the ECO rounds and the revision's views, then the whole `signoff run` of `batam_pcs`, that of `batam_pcs-1g` and the own checks of both revisions side by side (a log for each under build/signoff_checks, printed at the end), then the power groups; it fails if any of them fails, and each sign-off run passes only on SIGNOFF PASS. On r11's build the checks took 22 minutes side by side, and the flow about 2 hours 10 minutes with 14 threads for detailed routing; no other routing session may run beside it, since two routes exceed the machine's memory |
+| `make signoff` | everything from a clean checkout: the base to GDS and views, the ECO rounds and the revision's views, then the whole `signoff run` of `batam_pcs`, that of `batam_pcs-1g` and the own checks of both revisions side by side (a log for each under build/signoff_checks, printed at the end), then the power groups; it fails if any of them fails, and each sign-off run passes only on SIGNOFF PASS. In r12 the whole run took about 2 hours 53 minutes from an empty build folder (detailed routing 38 minutes at 14 threads, the ECO stage 44, the leakage stage 12, the checks side by side about 23); no other routing session may run beside it, since two routes exceed the machine's memory |
 | `make handoff-tables` | the pin map and measured port timing of both revisions for doc/integration.rst, from the views and sign-off runs |
 | `make hold-report`, `make hold-report-eco` | the hold cells of the hold stage's and of the ECO stage's steps by endpoint class |
 | `make hold-count`, `make checks-1g-hold-count` | the hold cells of every stage in the final database of each revision against the 2,086 limit (`hold-count-bad` must fail) |
