@@ -23,6 +23,7 @@ include flow/flow.mk
 include eco/eco.mk
 include flow/hold_count.mk
 include flow/power.mk
+include flow/spares.mk
 
 # own bench builds at -O0, since one large function of the bench takes about twenty minutes to compile at -O1; the searcher count is the top's parameter default, so the smaller build compiles a copy of the top
 $(BUILD)/bench/s%/batam_pcs.v: rtl/batam_pcs.v
@@ -123,7 +124,7 @@ four-state-bad:
 # the whole sign-off run on the routed design, then the project's own checks; every check runs, and any
 # failure fails the target
 SIGNOFF_CHECKS := signoff-run lock-time lock-time-bad check-floorplan check-floorplan-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad clock-check \
-  clock-check-bad routed-report routed-report-bad check-synth hold-count hold-count-bad
+  clock-check-bad routed-report routed-report-bad check-synth hold-count hold-count-bad hold-setup-paths hold-setup-paths-bad spare-check spare-check-bad
 
 # only SIGNOFF PASS passes; SIGNOFF OPEN, which exits 0 with pending items, fails here
 signoff-run:
@@ -132,17 +133,20 @@ signoff-run:
 	tail -n 1 $(BUILD)/signoff_run.log | grep -q '^SIGNOFF PASS'
 
 # the base, then the 1.0 GHz revision from its routed database; both sign-off configurations and every own check on both
-# the two sign-off runs and the own checks run side by side, each stream in order, with a log for each check
-# that is printed once all have ended; the power groups need both sign-off runs
+# the two sign-off runs go one after the other, each at -j of what the own checks leave of JOBS, beside one stream of
+# own checks whose OpenROAD sessions take FLOW_THREADS each; a log for each check is printed once all have ended, and
+# the power groups need both sign-off runs
 SIGNOFF_LOGS = $(BUILD)/signoff_checks
+SIGNOFF_JOBS = $(shell jobs=$$(( $(JOBS) - $(FLOW_THREADS) )); echo $$(( jobs < 1 ? 1 : jobs )))
 
 signoff: flow-routed gds views eco-1g views-1g
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
-	stream() { for check in "$$@"; do \
-	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1 || echo $$check >> $(SIGNOFF_LOGS)/failed; \
+	stream() { jobs=$$1; shift; for check in "$$@"; do \
+	  $(MAKE) --no-print-directory JOBS=$$jobs $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1 || echo $$check >> $(SIGNOFF_LOGS)/failed; \
 	  echo $$check >> $(SIGNOFF_LOGS)/order; done; }; \
-	stream signoff-run & stream signoff-1g & stream $(filter-out signoff-run,$(SIGNOFF_CHECKS)) $(ECO_CHECKS) & wait; \
-	stream power-groups power-groups-bad; \
+	echo "make signoff: sign-off runs at -j $(SIGNOFF_JOBS), own checks at $(FLOW_THREADS) threads"; \
+	stream $(SIGNOFF_JOBS) signoff-run signoff-1g & stream $(JOBS) $(filter-out signoff-run,$(SIGNOFF_CHECKS)) $(ECO_CHECKS) & wait; \
+	stream $(JOBS) power-groups power-groups-bad; \
 	for check in $$(cat $(SIGNOFF_LOGS)/order); do echo "== $$check"; cat $(SIGNOFF_LOGS)/$$check.log; done; \
 	if [ -s $(SIGNOFF_LOGS)/failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; fi; \
 	echo "make signoff: every check passed"

@@ -824,15 +824,34 @@ exchange data with the block without retiming.
 Hold repair and threshold voltage
 ---------------------------------
 
-Hold is repaired with ``HB4xp67_ASAP7_75t_R``, a delay cell of 0.102 um2 that
-gives 47 ps at FF and 99 ps at SS with a 1.5 fF load, and leaks 28 pW at FF
-and 514 pW at SS. ``BUFx2_ASAP7_75t_L`` of 0.073 um2 gives 13.5 ps at FF. The
-platform bars every ``*xp*`` cell for its pin access on logic, which a lone
-delay cell on a data net does not need, so the flow frees this one cell for
-hold repair only and reads RVT for it. Each hold session works on one corner
-and one mode. Nets with less than 125 ps of functional setup slack at SS take
-no delay cell, because a scan-mode session times functional paths against the
-shift period and a fast session sees only fast setup.
+Hold is repaired with ``HB4xp67_ASAP7_75t_R``, the largest RVT delay cell,
+which leaks 28 pW at FF and 514 pW at SS. The platform bars every ``*xp*``
+cell for its pin access on logic, which a lone delay cell on a data net does
+not need, so the flow frees the delay cells for hold repair only and reads
+RVT for them. Each hold session works on one corner and one mode. Nets with
+less than 125 ps of functional setup slack at SS take no delay cell, because a
+scan-mode session times functional paths against the shift period and a fast
+session sees only fast setup. An input port's net is kept with its port
+buffer's net, so that a port whose paths are short of setup gets its delay
+cell behind the buffer, on the branch that needs it.
+
+Most deficits are far below the repair cell's delay, so after each repair
+session every cell that the session added is sized down to the smallest cell
+of the table below that keeps hold at the session's corner 10 ps above zero,
+both at its own output and at the other loads of its driver, whose delay the
+smaller input load changes. The sizes are tried in the order of the table.
+
+.. table:: Hold cells, RVT, slower edge at 10 ps input slew and 1.5 fF
+
+   ===========  ==========  ========  ========
+   cell         area        FF        SS
+   ===========  ==========  ========  ========
+   ``HB1xp67``  0.058 um2   18.4 ps   36.7 ps
+   ``HB2xp67``  0.073 um2   27.7 ps   58.5 ps
+   ``BUFx2``    0.073 um2   15.1 ps   29.5 ps
+   ``HB3xp67``  0.087 um2   38.2 ps   83.1 ps
+   ``HB4xp67``  0.102 um2   49.8 ps   109.7 ps
+   ===========  ==========  ========  ========
 
 After routing, every tree buffer that clocks a register goes to LVT, the root
 buffer among them since it clocks the divider register, and the tree
@@ -852,6 +871,80 @@ layer above them for the block pins. Each macro is joined at its M4 supply
 pins. Static IR drop is at most 2% per rail at SS, 0.63 V and 100 C, with
 2.5 mW in each 128x64 macro and 1.2 mW in each 256x32 macro.
 
+
+Spare cells
+-----------
+
+The block carries spare cells for metal-only fixes in later silicon
+revisions. They come in clusters of 14 cells, 2.646 um wide over two rows,
+1.43 um2 each, in LVT like the logic that a fix would change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - row, tie
+     - use in a fix
+   * - ``DFFHQNx1``
+     - 1
+     - lower, ``D`` low, ``CLK`` on the core tree
+     - a state or pipeline bit
+   * - ``XOR2x2``
+     - 1
+     - lower, low
+     - a compare, or an inversion under control
+   * - ``AOI22x1``
+     - 1
+     - lower, low
+     - a two-way select or a merged pair of terms
+   * - ``BUFx2``
+     - 1
+     - lower, low
+     - drive for a longer fix wire
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - upper, high
+     - any two-input condition, with the inverters
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - upper, high
+     - one term added to an existing condition in one stage
+   * - ``INVx1``
+     - 2
+     - upper, high
+     - polarity
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - lower, upper
+     - the ties of the two rows, and a constant for a fix
+
+A changed condition in control logic is most often one term more or less in
+an enable, a select or a state bit, which these cells build in one or two
+stages. Every input is tied through the cluster's own tie cell and every
+output is open. The flip-flop's clock pin is on the core clock tree, so a fix
+that uses it reconnects only ``D`` and ``QN`` and gets a register that is
+already clocked and timed like its neighbours. It is a sink of the tree, and
+the clock-tree figures include it. With ``D`` tied it starts no timing path,
+and the constraint checks find no unconstrained endpoint in it. It has no
+scan input and is left out of the scan chains, so a fix register is not
+scanned.
+
+The clusters are placed after global placement and before legalization, at
+the points of an 8 by 5 grid over the core. A point inside a macro with its
+halo, a memory pin channel or the 4.32 um band along the core edges, where the
+port buffers sit, takes no cluster. Each cluster goes into the two-row
+footprint within 6 um of its point that overlaps the fewest placed cells,
+and is fixed there, so that legalization moves the other cells out of it. A
+cluster is then added beside the register farthest from any, until every
+register has a cluster centre within 25 um. The trial run r14 placed 30
+clusters from the grid and needed none more, 420 cells and 42.9 um2 in all,
+0.6% of the cell area, with its farthest register 24.0 um from a cluster.
+
+The spare cells are dont_touch from placement on, the flip-flop from the
+stage after the clock tree, since the tree builder refuses a dont_touch sink.
+No later stage resizes, buffers or swaps them, and the 1.0 GHz revision has
+the same spare cells in the same places.
 
 Sizes and margins
 =================
@@ -894,7 +987,7 @@ Sizes and margins
      - 3,456 um2
    * - hold cells at SRAM pins
      - 73 inputs per 128x64 macro, 50 ps of macro hold against about 40 ps of
-       data path at FF, one or two ``HB4xp67`` (47 ps, 0.102 um2) each, along
+       data path at FF, one or two ``HB4xp67`` (50 ps, 0.102 um2) each, along
        a 21.6 um pin edge at 50% density
      - up to 1,170 in all, a strip about 2 um deep
    * - SLVT share

@@ -98,6 +98,7 @@ if {$step eq "repair"} {
   unset_case_analysis [get_ports scan_en]
   use_hold_cell
   keep_port_nets
+  set before [hold_cells]
   if {$corner eq "FF"} {
     set_timing_derate -late -data -cell_delay 2.0
     repair_timing -hold -hold_margin $hold_margin -setup_margin 100
@@ -105,6 +106,7 @@ if {$step eq "repair"} {
   } else {
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   }
+  size_hold_cells $before $hold_margin
   release_port_nets
 } else {
   # shift paths only: scan_en is left free so that the clock gates pass their edges in the timer, and the
@@ -124,7 +126,9 @@ if {$step eq "repair"} {
   use_hold_cell
   guard_setup_paths
   keep_port_nets
+  set before [hold_cells]
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  size_hold_cells $before $hold_margin
   release_port_nets
   release_setup_paths
 }

@@ -70,7 +70,7 @@ $(FLOW_DIR)/tap/tap.odb: $(FLOW_DIR)/pdn/pdn.odb flow/tap.tcl $(FLOW_TCL_COMMON)
 
 place: $(FLOW_DIR)/place/place.odb
 
-$(FLOW_DIR)/place/place.odb: $(FLOW_DIR)/tap/tap.odb flow/place.tcl $(FLOW_TCL_COMMON)
+$(FLOW_DIR)/place/place.odb: $(FLOW_DIR)/tap/tap.odb flow/place.tcl flow/spares.tcl $(FLOW_TCL_COMMON)
 	$(call flow_stage,$@,$^,$(OPENROAD_RUN) -log $(FLOW_DIR)/place/place.log flow/place.tcl)
 
 scan: $(FLOW_DIR)/scan/scan.odb

@@ -23,7 +23,9 @@ if {$mode eq "scan"} {
 estimate_parasitics -placement
 use_hold_cell
 guard_setup_paths
+set before [hold_cells]
 repair_timing -hold -hold_margin 10 -setup_margin 0
+size_hold_cells $before 10
 release_setup_paths
 detailed_placement
 check_placement -verbose

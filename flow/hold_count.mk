@@ -71,3 +71,43 @@ hold-report-eco-bad:
 	  echo "classified the routed database against itself"; exit 1; \
 	elif grep -q '^Error: .*has no hold buffers that .* lacks, yet [1-9][0-9]* *endpoints are below the margin' $$log; then \
 	  grep -h '^Error' $$log; else tail -3 $$log; exit 1; fi
+
+# hold cells on the worst setup paths of the eco database, timed on the leakage stage's extraction of it: setup
+# at SS one mode and period a session, then hold at FF in each mode with every smaller master in turn; the
+# database and parasitics are no prerequisites, so that a missing one fails the report instead of starting the flow
+HOLD_PATHS_RUNS = func:1000 func:1041.667 scan:1000 scan:1041.667
+HOLD_PATHS_RUN = $(OPENROAD_RUN) scripts/hold_setup_paths.tcl
+
+.PHONY: hold-setup-paths hold-setup-paths-bad
+
+# $(1) file prefix in the report folder, $(2) margin in ps
+define hold_paths_sessions
+	mkdir -p $(FLOW_DIR)/report; prefix=$(FLOW_ABS)/report/$(1); cells=; trials=; \
+	for run in $(HOLD_PATHS_RUNS); do mode=$${run%:*}; period=$${run#*:}; file=$${prefix}_$${mode}_$$period; \
+	  HOLD_PATHS_STEP=setup HOLD_PATHS_MODE=$$mode HOLD_PATHS_PERIOD=$$period FLOW_CORNER=SS \
+	    HOLD_PATHS_OUTPUT=$$file.cells $(HOLD_PATHS_RUN) > $$file.log 2>&1 || { tail -3 $$file.log; exit 1; }; \
+	  cells="$$cells $$file.cells"; done; \
+	for mode in func scan; do file=$${prefix}_$${mode}_FF; \
+	  HOLD_PATHS_STEP=hold HOLD_PATHS_MODE=$$mode FLOW_CORNER=FF HOLD_PATHS_CELLS="$$cells" \
+	    HOLD_PATHS_OUTPUT=$$file.trials $(HOLD_PATHS_RUN) > $$file.log 2>&1 || { tail -3 $$file.log; exit 1; }; \
+	  trials="$$trials $$file.trials"; done; \
+	HOLD_PATHS_STEP=verdict HOLD_PATHS_MARGIN=$(2) HOLD_PATHS_CELLS="$$cells" HOLD_PATHS_TRIALS="$$trials" \
+	  $(HOLD_PATHS_RUN) > $$prefix.log 2>&1
+endef
+
+hold-setup-paths:
+	@$(call hold_paths_sessions,hold_setup_paths,10); status=$$?; \
+	for run in $(HOLD_PATHS_RUNS); do \
+	  sed -n '/^setup at SS/p;/^worst [0-9]* setup paths/,$$p' $(FLOW_DIR)/report/hold_setup_paths_$${run%:*}_$${run#*:}.log \
+	    | grep -v '^\['; echo; done; \
+	if grep -q '^hold cells on the worst' $(FLOW_DIR)/report/hold_setup_paths.log; then \
+	  sed -n '/^hold cells on the worst/,$$p' $(FLOW_DIR)/report/hold_setup_paths.log | grep -v '^\['; \
+	else tail -3 $(FLOW_DIR)/report/hold_setup_paths.log; fi; exit $$status
+
+# must fail with a margin far below zero, which every smaller master keeps
+hold-setup-paths-bad:
+	@$(call hold_paths_sessions,hold_setup_paths_bad,-1000000); status=$$?; \
+	log=$(FLOW_DIR)/report/hold_setup_paths_bad.log; \
+	if [ $$status = 0 ]; then echo "hold_setup_paths passed with a margin of -1000000 ps"; exit 1; fi; \
+	if ! grep -q '^hold_setup_paths FAIL .* keeps hold above -1000000 ps as ' $$log; then tail -3 $$log; exit 1; fi; \
+	grep -h '^hold_setup_paths FAIL' $$log

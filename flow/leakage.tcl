@@ -48,8 +48,20 @@ proc finish_session {channel log} {
   }
 }
 
-if {![file exists $spef] || [file mtime $spef] < [file mtime $input]} {
+# the extraction is kept only while the database it was made from has the same content
+proc file_hash {file} {
+  lindex [exec sha256sum $file] 0
+}
+set input_hash [file_hash $input]
+set spef_source $spef.source
+if {![file exists $spef] || ![file exists $spef_source] || [string trim [exec cat $spef_source]] ne $input_hash} {
+  file delete -force $spef_source
   run_session $project/flow/extract.tcl $leakage_dir/extract.log 4 [list FLOW_INPUT $input FLOW_OUTPUT $spef]
+  set channel [open $spef_source w]
+  puts $channel $input_hash
+  close $channel
+} else {
+  puts "leakage: $spef kept, extracted from this content of $input"
 }
 
 # timing of a database as the ECO rounds report it, both modes at 1000 ps and the base period at the slow
@@ -307,6 +319,10 @@ foreach cell [get_cells *] {
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
   if {![string match *_ASAP7_75t_L $master]} continue
+  if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+    dict incr excluded "dont_touch (spare cells)"
+    continue
+  }
   if {![dict exists $twins $master]} {
     dict incr excluded "no twin of the same footprint"
     continue

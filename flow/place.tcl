@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/setup.tcl
+source $project/flow/spares.tcl
 read_stage tap
 read_constraints $project/constraints/func.sdc
 check_constraints
@@ -13,6 +14,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 # slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
+
+# spare cells in the whitespace, fixed before legalization
+insert_spares
+check_constraints
 
 # placed timing at the slow corner
 estimate_parasitics -placement

@@ -32,7 +32,8 @@ proc replace_master {inst master} {
   return $replacement
 }
 
-set flops [masters_matching DFFHQN*]
+# spare flops stay plain and out of the chains
+set flops [lmap inst [masters_matching DFFHQN*] {expr {[string match spare_* [$inst getName]] ? [continue] : $inst}}]
 if {![llength $flops]} {
   error "no DFFHQN flops to replace"
 }

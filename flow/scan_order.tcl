@@ -9,6 +9,13 @@ set_wire_rc -clock -layer M5
 set_flow_dont_use
 set block [ord::get_db_block]
 
+# spare flops join the other spare cells under dont_touch once the tree has reached them
+foreach inst [masters_matching DFFHQN*] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # chains again, now a clock leaf a unit: neighbours on one leaf buffer have almost no skew between them, so
 # the shift paths need little hold repair
 set scan_flops [masters_matching SDFH*]
@@ -79,7 +86,7 @@ set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![string match BUF*_ASAP7_75t_$vt_tag [[$inst getMaster] getName]]} continue
+    if {![string match BUF*_ASAP7_75t_$vt_tag [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set net [[output_iterm $inst] getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
     odb::dbInst_destroy $inst

@@ -25,6 +25,12 @@ set pin_sides {
 # placement
 set place_density 0.60
 
+# spare cells, placed after global placement on a grid of 8 by 5 points over the core
+set spare_columns 8
+set spare_grid_rows 5
+set spare_search 6.0
+set spare_reach 25.0
+
 # scan
 set scan_chains 16
 

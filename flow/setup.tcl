@@ -222,3 +222,86 @@ proc write_timing_report {file} {
   report_worst_slack -max
   report_tns
 }
+
+# hold cells that the repair names hold<n>
+proc hold_cells {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  return $found
+}
+
+# replace_cell drops the estimated parasitics of the cell's nets, which the timer would then see as bare pins
+proc refresh_parasitics {inst} {
+  if {![est::have_estimated_parasitics]} return
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      est::estimate_parasitic_net [get_nets [[$iterm getNet] getName]]
+    }
+  }
+}
+
+# the repair puts in its one delay cell; each cell it added then takes the smallest master that keeps hold at
+# this session's corner above the margin, since most deficits are far below the largest cell's delay and a
+# smaller cell also costs less setup on a net that it shares with a setup-critical load
+proc size_hold_cells {before margin} {
+  set tag [string map {VT {}} $::env(HOLD_VT)]
+  set sizes {}
+  foreach base {HB1xp67 HB2xp67 BUFx2 HB3xp67 HB4xp67} {
+    if {![llength [get_lib_cells -quiet */${base}_ASAP7_75t_$tag]]} {
+      error "hold size ${base}_ASAP7_75t_$tag is in no library read"
+    }
+    lappend sizes ${base}_ASAP7_75t_$tag
+  }
+  set sized {}
+  set kept 0
+  dict for {name inst} [hold_cells] {
+    if {[dict exists $before $name]} continue
+    set original [[$inst getMaster] getName]
+
+    # the cell's output, and its driver's other loads, whose delay the smaller input load changes
+    set watched [list [get_pins $name/Y]]
+    set input_net [[$inst findITerm A] getNet]
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+        lappend watched [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set floors {}
+    foreach pin $watched {
+      set slack [get_property $pin slack_min]
+      lappend floors [expr {[string is double -strict $slack] ? min($margin, $slack) : $margin}]
+    }
+    set chosen $original
+    foreach size $sizes {
+      if {$size eq $original} break
+      replace_cell $name $size
+      refresh_parasitics $inst
+      set clear 1
+      foreach pin $watched floor $floors {
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack] || $slack < $floor} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set chosen $size
+        break
+      }
+    }
+    if {$chosen eq $original} {
+      if {[[$inst getMaster] getName] ne $original} {
+        replace_cell $name $original
+        refresh_parasitics $inst
+      }
+      incr kept
+    }
+    dict incr sized $chosen
+  }
+  set counts [lmap {master count} $sized {format "%s %d" [regsub {_ASAP7_75t_.*} $master {}] $count}]
+  puts "hold sizes: [join $counts {, }] ($kept kept at the repair's cell)"
+}

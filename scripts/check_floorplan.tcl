@@ -329,7 +329,9 @@ if {!$scanned} {
   set flops {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match DFF* $master]} {
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    } elseif {[string match DFF* $master]} {
       incr plain
     } elseif {[string match SDFH* $master]} {
       dict set flops $inst 0

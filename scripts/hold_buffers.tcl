@@ -393,6 +393,56 @@ foreach class $classes {
   puts [format "%-14s %9.1f %10.1f %8.1f %8.1f %14.1f %11d %11d" $class {*}$figures $by_skew $by_hold]
 }
 
+# cells by master and class, with their area from the masters' sizes in the repaired database
+set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set units [[$repaired getTech] getDbUnitsPerMicron]
+set master_class_count {}
+set cell_area {}
+foreach name [dict keys $buffers] {
+  set master [[dict get $buffers $name] getMaster]
+  dict incr master_class_count "[$master getName] [dict get $buffer_class $name]"
+  dict set cell_area [$master getName] [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+set masters $sizes
+foreach master [lsort [dict keys $cell_area]] {
+  if {$master ni $sizes} {
+    lappend masters $master
+  }
+}
+
+proc master_figure {master class kind} {
+  global master_class_count cell_area
+  if {![dict exists $master_class_count "$master $class"]} {
+    return 0
+  }
+  set count [dict get $master_class_count "$master $class"]
+  expr {$kind eq "count" ? $count : $count * [dict get $cell_area $master]}
+}
+
+set widths [lmap class $classes {expr {max(8, [string length $class])}}]
+foreach {kind title figure_format} {count "hold cells by master and class" %*d
+                                    area "hold cell area by master and class, um2" %*.2f} {
+  puts "\n$title"
+  set line [format %-22s master]
+  foreach class $classes width $widths {
+    append line [format " %*s" $width $class]
+  }
+  puts [format "%s %9s" $line all]
+  foreach master [concat $masters all] {
+    set line [format %-22s $master]
+    set total 0
+    foreach class $classes width $widths {
+      set figure 0
+      foreach row [expr {$master eq "all" ? $masters : [list $master]}] {
+        set figure [expr {$figure + [master_figure $row $class $kind]}]
+      }
+      set total [expr {$total + $figure}]
+      append line " [format $figure_format $width $figure]"
+    }
+    puts "$line [format $figure_format 9 $total]"
+  }
+}
+
 # launch and capture clocks
 puts ""
 foreach class $classes {

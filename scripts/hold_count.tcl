@@ -220,10 +220,30 @@ puts "by name pattern:"
 foreach pattern [lsort [dict keys $by_pattern]] {
   puts [format "  %-24s %6d" $pattern [dict get $by_pattern $pattern]]
 }
-puts "by master:"
+
+# every hold cell size, then any other master, with the area from the masters' sizes in the database
+set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set masters $sizes
 foreach master [lsort [dict keys $by_master]] {
-  puts [format "  %-24s %6d" $master [dict get $by_master $master]]
+  if {$master ni $sizes} {
+    lappend masters $master
+  }
 }
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set total_area 0.0
+puts "by master, area in um2:"
+foreach master $masters {
+  set cells [expr {[dict exists $by_master $master] ? [dict get $by_master $master] : 0}]
+  set area 0.0
+  if {$cells} {
+    set size [[ord::get_db] findMaster $master]
+    set area [expr {$cells * double([$size getWidth]) * [$size getHeight] / $units / $units}]
+  }
+  set total_area [expr {$total_area + $area}]
+  puts [format "  %-24s %6d %10.2f" $master $cells $area]
+}
+puts [format "  %-24s %6d %10.2f" all $count $total_area]
+
 set by_stage {}
 foreach name [dict keys $counted] {
   dict incr by_stage [dict get $hold_buffers $name]
