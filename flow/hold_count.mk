@@ -104,10 +104,16 @@ hold-setup-paths:
 	  sed -n '/^hold cells on the worst/,$$p' $(FLOW_DIR)/report/hold_setup_paths.log | grep -v '^\['; \
 	else tail -3 $(FLOW_DIR)/report/hold_setup_paths.log; fi; exit $$status
 
-# must fail with a margin far below zero, which every smaller master keeps
+# must fail on a copy of the eco database with an HB4xp67 hold cell put in front of the worst setup path's
+# endpoint, where hold was met without it, timed on the same extraction
 hold-setup-paths-bad:
-	@$(call hold_paths_sessions,hold_setup_paths_bad,-1000000); status=$$?; \
+	@mkdir -p $(FLOW_DIR)/report; fault=$(FLOW_ABS)/report/hold_setup_paths_fault; \
+	HOLD_FAULT_SOURCE=$(FLOW_ABS)/eco/eco.odb HOLD_FAULT_SPEF=$(FLOW_ABS)/leakage/eco.spef HOLD_FAULT_OUTPUT=$$fault.odb \
+	  FLOW_CORNER=SS $(OPENROAD_RUN) tests/cases/hold_paths_fault.tcl > $$fault.log 2>&1 || { tail -3 $$fault.log; exit 1; }; \
+	cp $(FLOW_ABS)/leakage/eco.spef $$fault.spef; sha256sum $$fault.odb | cut -c1-64 > $$fault.spef.source; \
+	export HOLD_PATHS_DB=$$fault.odb HOLD_PATHS_SPEF=$$fault.spef; \
+	$(call hold_paths_sessions,hold_setup_paths_bad,10); status=$$?; \
 	log=$(FLOW_DIR)/report/hold_setup_paths_bad.log; \
-	if [ $$status = 0 ]; then echo "hold_setup_paths passed with a margin of -1000000 ps"; exit 1; fi; \
-	if ! grep -q '^hold_setup_paths FAIL .* keeps hold above -1000000 ps as ' $$log; then tail -3 $$log; exit 1; fi; \
+	if [ $$status = 0 ]; then echo "hold_setup_paths passed with an unneeded HB4xp67 on the worst setup path"; exit 1; fi; \
+	if ! grep -q '^hold_setup_paths FAIL hold999999[0-9]* .* keeps hold above 10 ps as ' $$log; then tail -3 $$log; exit 1; fi; \
 	grep -h '^hold_setup_paths FAIL' $$log
