@@ -234,7 +234,12 @@ def main():
     netlist = Netlist(arguments.netlist)
     if not netlist.scan_flops:
         fail(f"no scan flops in {arguments.netlist}")
-    plain = sorted(name for name, (cell, pins) in netlist.instances.items() if PLAIN_FLOP.match(cell))
+    # spare flops are kept out of the chains on purpose
+    plain = sorted(name for name, (cell, pins) in netlist.instances.items()
+                   if PLAIN_FLOP.match(cell) and not name.startswith("spare_"))
+    spares = sum(1 for name, (cell, pins) in netlist.instances.items()
+                 if PLAIN_FLOP.match(cell) and name.startswith("spare_"))
+    print(f"scan shift: {spares} spare flops left out of the chains")
     if plain:
         fail(f"{len(plain)} flops or latches without scan, first {plain[0]}")
     chains = netlist.chains(arguments.chains)
