@@ -15,6 +15,7 @@ STANDARD_CELL = re.compile(r"^\w+_ASAP7_75t_(L|R|SL|SRAM)$")
 FILL_TAP = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)\w*_ASAP7_75t_(L|R|SL|SRAM)$")
 HOLD_NAME = re.compile(r"^hold\d+$")
 PORT_NAME = re.compile(r"^(input|output)\d+$")
+SPARE_NAME = re.compile(r"^spare_\d+_")
 
 
 class TableError(Exception):
@@ -45,6 +46,8 @@ def classify(instance, cell, kind):
         return "clock tree and clock gates"
     if FILL_TAP.match(cell):
         return "fill and tap cells"
+    if SPARE_NAME.match(instance):
+        return "spare cells"
     if HOLD_NAME.match(instance) and cell.startswith(("BUF", "HB")):
         return "hold buffers"
     if kind == "hold":
@@ -113,7 +116,8 @@ def read_table(path, kinds):
 
 
 def order(group):
-    ranks = ["SRAMs", "clock tree and clock gates", "registers", "hold buffers", "port buffers", "combinational logic", "fill and tap cells"]
+    ranks = ["SRAMs", "clock tree and clock gates", "registers", "hold buffers", "port buffers", "combinational logic", "spare cells",
+             "fill and tap cells"]
     for rank, prefix in enumerate(ranks):
         if group.startswith(prefix):
             return (rank, group)
