@@ -24,6 +24,7 @@ include eco/eco.mk
 include flow/hold_count.mk
 include flow/power.mk
 include flow/spares.mk
+include eco/metal.mk
 
 # own bench builds at -O0, since one large function of the bench takes about twenty minutes to compile at -O1; the searcher count is the top's parameter default, so the smaller build compiles a copy of the top
 $(BUILD)/bench/s%/batam_pcs.v: rtl/batam_pcs.v

@@ -52,16 +52,16 @@ the chip's clock tree must deliver ``clk`` to their registers with the same
 mean insertion delay as the block's own tree. The port budgets below count
 from that mean arrival.
 
-.. table:: Clock arrival at the block's registers from the ``clk`` pin, with derates (both revisions, runs r11 and r12)
+.. table:: Clock arrival at the block's registers from the ``clk`` pin, with derates (both revisions, trial run r14)
 
    ===========================  ========  ========  ========
    quantity                     SS        TT        FF
    ===========================  ========  ========  ========
-   core registers, mean         271.6 ps  207.2 ps  171.4 ps
-   AXI registers, mean          291.2 ps  219.2 ps  178.3 ps
-   core registers, earliest     267.3 ps            163.2 ps
-   core registers, latest       328.1 ps            204.3 ps
-   AXI registers, latest        318.3 ps            195.2 ps
+   core registers, mean         271.7 ps  207.2 ps  171.4 ps
+   AXI registers, mean          290.5 ps  219.1 ps  178.6 ps
+   core registers, earliest     269.1 ps            164.3 ps
+   core registers, latest       330.3 ps            205.7 ps
+   AXI registers, latest        317.4 ps            195.5 ps
    ===========================  ========  ========  ========
 
 The means are those that sign-off uses as the reference of the port budgets.
@@ -209,10 +209,10 @@ from its M7 straps. The chip's own drop at the block pins adds to it.
    * - figure
      - 960 MHz
      - 1.0 GHz
-   * - power with the workload, SS (runs r11 and r12)
-     - 68.7 mW
-     - 70.6 mW
-   * - static IR drop, worst rail (runs r11 and r12)
+   * - power with the workload, SS (trial run r14)
+     - 68.8 mW
+     - 70.7 mW
+   * - static IR drop, worst rail (trial run r14)
      - 1.10% (6.9 mV, VDD)
      - 1.13% (7.1 mV, VDD)
 
@@ -226,6 +226,31 @@ from its M7 straps. The chip's own drop at the block pins adds to it.
    ======================  =====  ==========  ========
 
 
+Spare cells
+===========
+
+The 960 MHz revision carries 30 clusters of spare cells for a metal-only fix
+after first silicon, and the 1.0 GHz revision has the same cells in the same
+places. Each cluster holds a ``DFFHQNx1`` on the core clock tree, an
+``XOR2x2``, an ``AOI22x1``, an ``AOI21x1``, an ``OAI21x1``, two ``NAND2x1``,
+two ``NOR2x1``, two ``INVx1``, a ``BUFx2`` and a tie-low and a tie-high cell,
+all LVT, named ``spare_NN_<kind>`` with their tie nets ``spare_NN_low`` and
+``spare_NN_high``. Every register of the block has a cluster within 25 um. The
+specification gives the placement and the reasons for the mix.
+
+In the netlist and the GDS the spare cells are ordinary instances with their
+inputs tied and their outputs open. Their flip-flops are sinks of the core
+clock tree but start no path, so they appear in neither the Liberty models'
+arcs nor the scan chains. Equivalence checks and netlist simulation see no
+difference from a block without them, because nothing reads their outputs.
+
+A fix is a short list of gate and pin changes on the final netlist. The
+metal-only ECO stage (``eco/metal.tcl``) maps each gate onto the nearest free
+spare of its kind, takes its inputs off the tie net, reconnects the changed
+nets and checks that no cell was added, removed or moved, so that only metal
+and via masks change. Its routing of the changed nets does not yet complete
+on this block, so a fix today also needs a route of those nets by hand.
+
 Estimates
 =========
 
@@ -234,7 +259,7 @@ from that view with 10% derates in place of 5%, so every figure on a path
 that starts or ends at an SRAM is an estimate. That includes the setup and
 hold slack of the deskew and histogram memories and the arcs of the block's
 Liberty models that pass through an SRAM. The SRAM power (49.6 mW of the
-68.7 mW at 960 MHz) rests on the same typical views and on the per-macro
+68.8 mW at 960 MHz) rests on the same typical views and on the per-macro
 figures above, so the block's power and IR drop are estimates as well. The SRAMs have
 no layout, and their cells in the GDS are empty, so the chip's GDS merge must
 bring the memories' own layout.

@@ -254,6 +254,8 @@ The spare cells' power is the clock pins of their flip-flops. The full table,
 with the registers by unit, is in build/power/groups_960.txt and
 groups_1g.txt of the run.
 
-Not checked in this run: ``make power-locked``. The layout picture
+``make power-locked`` ran afterwards on the same build: 69.40 mW at 960 MHz
+and 71.29 mW at 1.0 GHz for the traffic after every lane is locked (69.33
+and 71.22 mW in r12). The layout picture
 (runs/r14/layout.png) is that of the final database. The metal-only ECO
 trial on this database has its own record.

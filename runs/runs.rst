@@ -161,6 +161,36 @@ last stage, without the 3,591.5 um2 of SRAMs.
      - 0
      - 7,260.5
      - r12_release_1_1.rst
+   * - r13
+     - 94e340d
+     - release 1.1 built again from a clean checkout; the 1.0 GHz sign-off run's mutants check could not start a bench (ETXTBSY), and passed alone
+     - +40.0 (960 MHz), +15.7 (1.0 GHz)
+     - 0
+     - +6.1 (FF, func and scan)
+     - 0
+     - 0
+     - 7,260.5
+     - r13_release_1_1_repeat.rst
+   * - r14
+     - 2e44bba (flow), trial build kept to global route
+     - spare cells, hold cells sized to their deficit, port nets in the setup guard; make signoff with both sign-off runs passed
+     - +43.1 (960 MHz), +15.2 (1.0 GHz)
+     - 0
+     - +7.1 (FF, func and scan)
+     - 0
+     - 0
+     - 7,250.3
+     - r14_spares_hold_sizes.rst
+   * - r15
+     - eco/metal.tcl on r14's final database
+     - metal-only ECO trial: change mapped onto two spare cells, route stopped (DRT-1231)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 7,250.3
+     - r15_metal_eco_trial.rst
 
 From r05 on, timing is sign-off's own, from its extraction of the layout with
 propagated clocks; DRC is the count that sign-off judges.
