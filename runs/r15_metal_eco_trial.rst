@@ -39,13 +39,23 @@ and the other nets' wires set aside. Both tries stopped in the router:
 The pin belongs to a net that the change does not touch, inside the window.
 The first try routed one window for each touched net and stopped the same
 way; the second routed one window for all seven nets with at most 16 rounds.
+A third try, from a copy of the script with the window left out, ran the
+router over the whole die at 8 threads (about 19.6 GB). It kept the routed
+wires and started from 479 violations, 458 after the second round, and then
+stopped the same way on another untouched pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_lane\[3\].u_memory\/g_word\[0\].write_data\[31\]$_DFF_P_/SI does not have access point
 Since the stage did not write its database, the sign-off configuration of
 the trial (signoff/batam_pcs_metal_trial.toml: frozen with base_layers kept,
 equiv against the patched RTL's netlist, rtl against the patched RTL) did not
 run, and nothing of frozen, equiv or rtl was judged.
 
-The next change is the one that the router's error itself points at: detach
-the wires of the nets whose pins lose their access inside the window as well,
-and route them again with the touched nets, or route the touched nets with
-the other nets' shapes kept as special wires in a session of their own, so
-that the router cannot replan them.
+So three different routes of the same change stopped on a pin without an
+access point on a net that the change does not touch. The next change is the
+one that the error points at: detach the wires of each net that the router
+names as well, and route it again with the touched nets until no pin is
+named, or route the touched nets with the other nets' shapes kept as special
+wires in a session of their own, so that the router cannot replan them. The
+whole-die route is not in the committed script.

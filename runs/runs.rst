@@ -183,7 +183,7 @@ last stage, without the 3,591.5 um2 of SRAMs.
      - r14_spares_hold_sizes.rst
    * - r15
      - eco/metal.tcl on r14's final database
-     - metal-only ECO trial: change mapped onto two spare cells, route stopped (DRT-1231)
+     - metal-only ECO trial: change mapped onto two spare cells, route stopped on DRT-1231 in three tries
      - not timed
      - not timed
      - not timed
