@@ -1,4 +1,4 @@
-# metal-only eco on the spare cells of a routed database, and its trial on the test change of tests/cases/metal_eco
+# metal-only eco on spare cells, and its trial on the test change of tests/cases/metal_eco
 METAL_ECO_DIR ?= $(BUILD)/metal_eco
 METAL_ECO_ABS = $(abspath $(METAL_ECO_DIR))
 METAL_ECO_START ?= $(FLOW_DIR)/final/final.odb

@@ -89,6 +89,26 @@ if {![llength $requests]} {
   error "$changes_file asks for no spare cell"
 }
 
+# a net may also be named by a pin on it, such as a register's QN, which survives a renamed net
+proc pin_net {token} {
+  if {[find_net $token] ne "NULL" || ![regexp {^(.+)/([A-Za-z0-9]+)$} $token -> inst_name pin]} {
+    return $token
+  }
+  set inst [find_inst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+    return $token
+  }
+  netlist_name [[$inst findITerm $pin] getNet]
+}
+set requests [lmap request $requests {
+  dict set request pins [dict map {pin token} [dict get $request pins] {
+    expr {$pin in {Y QN} ? $token : [pin_net $token]}
+  }]
+}]
+set reconnections [lmap reconnection $reconnections {
+  dict set reconnection net [pin_net [dict get $reconnection net]]
+}]
+
 # nets that spare outputs create; every other net named must exist
 set created {}
 foreach request $requests {
@@ -404,10 +424,10 @@ puts "metal eco: [dict size $touched] nets touched, $destroyed of them had wires
 global_route -end_incremental -congestion_report_file $output_dir/congestion.rpt
 
 # the detailed router routes every net that has guides and sizes its workers by the die, which on this block
-# came to a whole new route or past 12 GB; so the touched nets are routed in a window, with the die and the gcell
-# grid cut down to it and the other nets' guides set aside. Only the wires that lie inside the window stay, since
-# one that leaves the cut die loses the cells at its far end and is then reported in violation; the others are
-# detached, and those that cross the window stand in as obstructions for the route. All of it is put back after.
+# came to a whole new route or past 12 GB, and it reroutes any wire in its window that it finds in violation, the
+# clock tree's too; so the touched nets are routed in a window, with the die and the gcell grid cut down to it,
+# the other nets' guides set aside and their wires detached, those in the window standing in as obstructions
+# (first metal aside, which is the cells' own). All of it is put back after the route.
 proc box_list {box} {
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
@@ -427,11 +447,6 @@ proc extent {boxes margin} {
 proc overlap {a b} {
   expr {[lindex $a 2] > [lindex $b 0] && [lindex $a 0] < [lindex $b 2] && [lindex $a 3] > [lindex $b 1]
     && [lindex $a 1] < [lindex $b 3]}
-}
-
-proc inside {a b} {
-  expr {[lindex $a 0] >= [lindex $b 0] && [lindex $a 1] >= [lindex $b 1] && [lindex $a 2] <= [lindex $b 2]
-    && [lindex $a 3] <= [lindex $b 3]}
 }
 
 # the shapes of a wire as {layer x0 y0 x1 y1}, vias by their boxes
@@ -507,10 +522,7 @@ proc route_window {window names} {
       set shapes [wire_shapes $wire]
       set boxes [lmap shape $shapes {lrange $shape 1 4}]
     }
-    if {![llength $boxes]} continue
-    set reach [extent $boxes 0]
-    if {[inside $reach $window]} continue
-    if {[overlap $reach $window]} {
+    if {[llength $boxes] && [overlap [extent $boxes 0] $window]} {
       if {![llength $shapes]} {
         set shapes [wire_shapes $wire]
       }
@@ -524,7 +536,7 @@ proc route_window {window names} {
     lappend saved_wires [list $net $wire]
   }
   puts "metal eco: [llength $saved_guides] guides and [llength $saved_wires] wires set aside,\
-    [llength $obstructions] obstructions for the wires that cross the window"
+    [llength $obstructions] obstructions for the wires in the window"
   set box [odb::new_Rect {*}$window]
   $block setDieArea $box
   odb::delete_Rect $box
@@ -608,7 +620,7 @@ foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
     incr other_violations
   }
 }
-puts "metal eco: $violations violations on the touched nets, $other_violations among the other wires of the windows"
+puts "metal eco: $violations violations on the touched nets, $other_violations among the other wires of the window"
 if {$violations} {
   error "detailed route left $violations violations on the touched nets, see $output_dir/drc.rpt"
 }
@@ -645,8 +657,8 @@ foreach request $chosen {
 }
 puts $channel ""
 puts $channel "touched nets [dict size $touched]: [lsort [lmap net [dict values $touched] {netlist_name $net}]]"
-puts $channel "rerouted nets [llength $rerouted], of which untouched [llength $unplanned]: [lsort [lmap name $unplanned {string map {\\/ / \\[ [ \\] ]} $name}]]"
-puts $channel "violations on touched nets $violations, among the other wires of the windows $other_violations"
+puts $channel "rerouted nets [llength $rerouted], of which untouched [llength $unplanned]: [lrange [lsort [lmap name $unplanned {string map {\\/ / \\[ [ \\] ]} $name}]] 0 19]"
+puts $channel "violations on touched nets $violations, among the other wires of the window $other_violations"
 puts $channel "cells unchanged [dict size $reference_cells]"
 close $channel
 puts "metal eco: [llength $rerouted] nets rerouted, [llength $unplanned] of them untouched by the change"

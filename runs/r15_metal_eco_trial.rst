@@ -59,3 +59,24 @@ names as well, and route it again with the touched nets until no pin is
 named, or route the touched nets with the other nets' shapes kept as special
 wires in a session of their own, so that the router cannot replan them. The
 whole-die route is not in the committed script.
+
+Later form of the stage, on a scratch copy
+==========================================
+
+The committed script was then changed to route one window with every
+untouched wire detached, those inside the window kept as obstructions, and
+the nets named by a pin. It ran on a scratch copy of release 1.1's final
+database that carried two spare clusters placed on free sites (spare_00 and
+spare_01; the free-only placement found room for no more), not on r14's
+database. There it used spare_01_dff and spare_01_nor2_1, 68.7 and 39.2 um
+from the pins they serve, rerouted the 7 touched nets and no other, with no
+violation, and the trial's checks passed:
+
+.. code-block:: text
+
+   PASS  equiv   6 of 6 items passed, 102 s
+   PASS  frozen  5 of 5 items passed, 154 s   (cells_added/removed/resized/moved 0, nets_rerouted 7)
+   PASS  rtl     7 of 7 items passed, 416 s
+
+The same script has not yet run on r14's final database, and the timing,
+DRC and LVS of the changed copy were not checked.

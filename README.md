@@ -47,7 +47,7 @@ Closed: the specification and interface (doc/), the Murphi models, the reference
 
 Open and noticed:
 - Release 1.2 itself: one `make signoff` from a clean checkout of the release commit, with make's exit status kept, and `signoff run --release` on both configurations. r14 ran the same flow inputs in a build that kept the stages up to global route, and its own checks' scripts were corrected after it.
-- The metal-only ECO stage (eco/metal.tcl): its first trial on r14's final database (run r15, runs/r15_metal_eco_trial.rst) mapped the test change onto two spare cells and kept every cell in place, but its route stopped on DRT-1231 at a pin of a net it does not touch in three tries (a window for each net, one window, the whole die), so its database, GDS and the trial's frozen, equiv and rtl checks were not made.
+- The metal-only ECO stage (eco/metal.tcl): its first trial on r14's final database (run r15, runs/r15_metal_eco_trial.rst) mapped the test change onto two spare cells and kept every cell in place, but its route stopped on DRT-1231 at a pin of a net it does not touch in three tries (a window for each net, one window, the whole die), so its database, GDS and the trial's checks were not made there. A later form of the script passed frozen, equiv and rtl on a scratch copy of release 1.1's database with two spare clusters, and has still to run on r14's.
 - The hold cells leave 11 to spare under the 2,086 of the goal: the ECO stage's fast functional step now adds 239 (95 in r12), since a cell sized to the margin on placement estimates keeps no cushion for the routed wires. Its RSZ-0032 line reported 236; the hold-cell count takes the database's figure.
 - A hold cell goes on the branch that needs it where the repair splits a net's loads, and behind the port buffer for a port whose paths are short of setup; a cell shared by a setup-critical and a hold-critical endpoint behind one gate is not moved further down. hold-setup-paths tries smaller cells only on the worst path of each mode and period.
 - Hold at FF has the least margin: +7.1 ps in both modes.
