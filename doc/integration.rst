@@ -248,8 +248,15 @@ A fix is a short list of gate and pin changes on the final netlist. The
 metal-only ECO stage (``eco/metal.tcl``) maps each gate onto the nearest free
 spare of its kind, takes its inputs off the tie net, reconnects the changed
 nets and checks that no cell was added, removed or moved, so that only metal
-and via masks change. Its routing of the changed nets does not yet complete
-on this block, so a fix today also needs a route of those nets by hand.
+and via masks change. It routes the changed nets in a window round them, with
+the other nets' wires there held as obstructions, and writes the GDS. Its
+trial on this block's final database kept every cell and passed the sign-off
+command's frozen check (base layers kept), equivalence, RTL comparison, LVS
+and DRC, but the command's routing check found one M2 corner spacing
+violation between a new wire and an untouched one, a rule that the router
+does not apply against an obstruction. A fix therefore needs the routing
+check on its layout (``make metal-eco-layout``), and a repair by hand of any
+wire that it names.
 
 Estimates
 =========

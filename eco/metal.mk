@@ -10,7 +10,7 @@ METAL_ECO_BAD_REFERENCE ?= $(FLOW_DIR)/leakage/leakage.odb
 METAL_ECO_RUN = $(FLOW_ENV) openroad -exit -no_init -threads $(FLOW_THREADS)
 METAL_ECO_STAGE = $(METAL_ECO_DIR)/metal_eco/metal_eco
 
-.PHONY: metal-eco metal-eco-synth metal-eco-trial metal-eco-bad METAL_ECO_FORCE
+.PHONY: metal-eco metal-eco-synth metal-eco-trial metal-eco-layout metal-eco-bad METAL_ECO_FORCE
 
 # the start database is copied, never written; it is no prerequisite, so that a missing one stops the stage
 # instead of starting the flow, and the copy is renewed only when it differs
@@ -62,6 +62,18 @@ metal-eco-trial: metal-eco metal-eco-synth $(METAL_ECO_DIR)/design.json
 	    failed = [name for name in ("frozen", "equiv", "rtl") if checks.get(name, {}).get("status") != "pass"]; \
 	    failed and sys.exit("metal-eco-trial: not passed: " + " ".join(failed)); print("metal-eco-trial: frozen, equiv and rtl passed")' \
 	    $(METAL_ECO_SIGNOFF)/report.json
+
+# routing, lvs and drc of the changed layout, each of which must pass; the routing check finds the spacing that the
+# router cannot see against the obstructions that stand in for the other nets' wires
+METAL_ECO_LAYOUT_SIGNOFF ?= $(BUILD)/signoff/metal_layout
+metal-eco-layout: metal-eco
+	mkdir -p $(dir $(METAL_ECO_LAYOUT_SIGNOFF))
+	signoff run $(METAL_ECO_CONFIG) -j $(JOBS) -D start=$(METAL_ECO_DIR)/start/start.odb -D trial=$(METAL_ECO_DIR) \
+	  --only routing,lvs,drc --out $(METAL_ECO_LAYOUT_SIGNOFF) 2>&1 | tee $(METAL_ECO_LAYOUT_SIGNOFF).log
+	python3 -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+	  failed = [name for name in ("routing", "lvs", "drc") if checks.get(name, {}).get("status") != "pass"]; \
+	  failed and sys.exit("metal-eco-layout: not passed: " + " ".join(failed)); print("metal-eco-layout: routing, lvs and drc passed")' \
+	  $(METAL_ECO_LAYOUT_SIGNOFF)/report.json
 
 # the metal-only check must fail against a reference whose cells differ, such as the routed database before fill
 metal-eco-bad: $(METAL_ECO_DIR)/start/start.odb

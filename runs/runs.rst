@@ -191,6 +191,16 @@ last stage, without the 3,591.5 um2 of SRAMs.
      - not run
      - 7,250.3
      - r15_metal_eco_trial.rst
+   * - r16
+     - 0a2e368 (eco/metal.tcl), on r14's final database
+     - metal-only ECO trial: frozen, equiv, rtl, lvs and drc passed; routing check 1 M2 corner spacing violation against a wire that stood in as an obstruction
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 (drc), 1 (routing check)
+     - 7,250.3
+     - r16_metal_eco_on_r14.rst
 
 From r05 on, timing is sign-off's own, from its extraction of the layout with
 propagated clocks; DRC is the count that sign-off judges.

@@ -8,7 +8,7 @@ Batam-PCS is the receive side of one 200GBASE-R port: it takes two 128-bit PAM4 
 
 Release 1.1 is commit 94e340d. It recovers area and power in the flow alone, with the RTL, constraints and targets of release 1.0: hold repair with one RVT delay cell behind a setup guard, the ECO stage one corner a session, the clock tree's register leaves in LVT without dummy loads, and LVT logic with setup slack to spare swapped to RVT after routing (runs/r10_baseline.rst, runs/r11_recovery.rst). From a clean checkout of 94e340d, beside the locked limits and in an empty build folder, one `make signoff` (run r12, runs/r12_release_1_1.rst) built both revisions and gave SIGNOFF PASS for `batam_pcs` (29 passed, goals 5 of 5) and for `batam_pcs-1g` (30 passed, goals 7 of 7), with every own check passed, and `signoff run --release` passed on both. Every figure equals that of the trial r11, and the routed layout picture is byte-identical.
 
-Release 1.2 is in preparation. It gives the 960 MHz revision spare cells for metal-only fixes after first silicon (30 clusters of 14 cells, every register within 25 um of one), sizes each hold cell down to its deficit (HB1xp67 to HB4xp67), keeps hold cells off the input port nets of setup-critical ports, and adds a metal-only ECO stage (eco/metal.tcl, not yet working), with the RTL, constraints and targets of release 1.1. Its trial r14 (runs/r14_spares_hold_sizes.rst, flow of commit 2e44bba) gave SIGNOFF PASS for `batam_pcs` (29 passed) and `batam_pcs-1g` (30 passed) against the record of r11, and every own check passed once the shift simulation and the power table had learnt to leave the spare cells out. The clean `make signoff` of the release commit and `signoff run --release` are still to be run, so release 1.1 stands.
+Release 1.2 is in preparation. It gives the 960 MHz revision spare cells for metal-only fixes after first silicon (30 clusters of 14 cells, every register within 25 um of one), sizes each hold cell down to its deficit (HB1xp67 to HB4xp67), keeps hold cells off the input port nets of setup-critical ports, and adds a metal-only ECO stage (eco/metal.tcl; its trial in r16 passed frozen, equiv and rtl, and left one routing violation), with the RTL, constraints and targets of release 1.1. Its trial r14 (runs/r14_spares_hold_sizes.rst, flow of commit 2e44bba) gave SIGNOFF PASS for `batam_pcs` (29 passed) and `batam_pcs-1g` (30 passed) against the record of r11, and every own check passed once the shift simulation and the power table had learnt to leave the spare cells out. The clean `make signoff` of the release commit and `signoff run --release` are still to be run, so release 1.1 stands.
 
 The earlier releases are 1.0 (commit add3df8, run r09, runs/r09_release.rst) and 1.1 above. A repeat of release 1.1's `make signoff` (run r13, runs/r13_release_1_1_repeat.rst) failed once on a bench that the sign-off command could not start beside 16 busy threads; `make signoff` now runs the two sign-off runs one after the other within `JOBS`.
 
@@ -47,7 +47,7 @@ Closed: the specification and interface (doc/), the Murphi models, the reference
 
 Open and noticed:
 - Release 1.2 itself: one `make signoff` from a clean checkout of the release commit, with make's exit status kept, and `signoff run --release` on both configurations. r14 ran the same flow inputs in a build that kept the stages up to global route, and its own checks' scripts were corrected after it.
-- The metal-only ECO stage (eco/metal.tcl): its first trial on r14's final database (run r15, runs/r15_metal_eco_trial.rst) mapped the test change onto two spare cells and kept every cell in place, but its route stopped on DRT-1231 at a pin of a net it does not touch in three tries (a window for each net, one window, the whole die), so its database, GDS and the trial's checks were not made there. A later form of the script passed frozen, equiv and rtl on a scratch copy of release 1.1's database with two spare clusters, and has still to run on r14's.
+- The metal-only ECO stage (eco/metal.tcl) leaves one routing violation in its trial. On a copy of r14's final database (run r16, runs/r16_metal_eco_on_r14.rst) it mapped the test change onto spare_27_dff and spare_26_nor2_1, rerouted the 7 touched nets and no other, kept all 311,790 cells, wrote the GDS, and passed frozen (base layers kept), equiv, rtl, lvs and drc; the routing check (`make metal-eco-layout`) failed on one M2 corner spacing violation between relock_taken and the untouched net1319, whose wire stood in the routing window as an obstruction, against which the router does not apply that rule. Two forms that gave the router the other nets' wires as their own metal crashed it (in its first round, and in writing back the access points after a clean route). r15 records the earlier forms that stopped on DRT-1231.
 - The hold cells leave 11 to spare under the 2,086 of the goal: the ECO stage's fast functional step now adds 239 (95 in r12), since a cell sized to the margin on placement estimates keeps no cushion for the routed wires. Its RSZ-0032 line reported 236; the hold-cell count takes the database's figure.
 - A hold cell goes on the branch that needs it where the repair splits a net's loads, and behind the port buffer for a port whose paths are short of setup; a cell shared by a setup-critical and a hold-critical endpoint behind one gate is not moved further down. hold-setup-paths tries smaller cells only on the worst path of each mode and period.
 - Hold at FF has the least margin: +7.1 ps in both modes.
@@ -79,7 +79,7 @@ test command: `make -j3 test`
 | `make hold-report`, `make hold-report-eco` | the hold cells of the hold stage's and of the ECO stage's steps by endpoint class and by size, with their area |
 | `make hold-setup-paths` | the hold cells on the 100 worst setup paths of both modes at 1000 and 1041.667 ps before the leakage stage, and a trial of every smaller size for the cells on each worst path at FF (`hold-setup-paths-bad` must fail) |
 | `make spare-check` | the spare clusters by cell type, the reach from every register, the ties, open outputs and clocks, and the same cells in the same places from placement to both final databases (`spare-check-bad` must fail) |
-| `make metal-eco`, `make metal-eco-trial` | the metal-only ECO stage on a copy of the final database with the change file of tests/cases/metal_eco, and its trial: the patched RTL synthesised, then `signoff run signoff/batam_pcs_metal_trial.toml --only frozen,equiv,rtl` (`metal-eco-bad` must fail); in r15 the stage stopped in its route |
+| `make metal-eco`, `make metal-eco-trial`, `make metal-eco-layout` | the metal-only ECO stage on a copy of the final database with the change file of tests/cases/metal_eco, and its trial: the patched RTL synthesised, then `signoff run signoff/batam_pcs_metal_trial.toml --only frozen,equiv,rtl` (`metal-eco-bad` must fail); `metal-eco-layout` runs routing, lvs and drc on the changed copy. In r16 the trial passed and `metal-eco-layout` failed on one routing violation |
 | `make hold-count`, `make checks-1g-hold-count` | the hold cells of every stage in the final database of each revision against the 2,086 limit (`hold-count-bad` must fail) |
 | `make power-groups`, `make power-locked` | sign-off's per-instance power by unit, group and kind for both revisions, and the workload's power on the final netlist for the whole run and for the locked traffic (`power-groups-bad`, `power-locked-bad` must fail) |
 | `make scan-shift`, `make four-state`, `make clock-check`, `make routed-report` | each own check alone, with its self-test (`-bad`) |
