@@ -201,6 +201,16 @@ last stage, without the 3,591.5 um2 of SRAMs.
      - 0 (drc), 1 (routing check)
      - 7,250.3
      - r16_metal_eco_on_r14.rst
+   * - r17
+     - 0a2e368
+     - release 1.2: make signoff from a clean checkout (exit status 0), then signoff run --release on both configurations
+     - +43.1 (960 MHz), +15.2 (1.0 GHz)
+     - 0
+     - +7.1 (FF, func and scan)
+     - 0
+     - 0
+     - 7,250.3
+     - r17_release_1_2.rst
 
 From r05 on, timing is sign-off's own, from its extraction of the layout with
 propagated clocks; DRC is the count that sign-off judges.

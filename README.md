@@ -2,17 +2,15 @@
 
 Batam-PCS is the receive side of one 200GBASE-R port: it takes two 128-bit PAM4 lane words per cycle from the SerDes gearbox, recovers the eight PCS lanes, locks to each lane's alignment marker at any bit offset, removes the skew between lanes in SRAM, restores lane order and hands two RS(544,514) codeword streams to the FEC decoder. PRBS13 checkers and per-lane histograms of the decoder's corrected-symbol reports drive a link-training sequencer, and the registers sit on AXI4-Lite. It is one flat level, `batam_pcs`, in ASAP7, with about 50,000 cells and ten SRAMs, in two revisions from one routed database: 960 MHz for first silicon (`batam_pcs`) and 1.0 GHz by timing ECO (`batam_pcs-1g`).
 
-<img src="runs/r11/layout_small.png" alt="routed layout of batam_pcs, release 1.1 (runs r11 and r12, whose pictures are byte-identical)" width="480">
+<img src="runs/r14/layout_small.png" alt="routed layout of batam_pcs, release 1.2 (runs r14 and r17, whose pictures are byte-identical)" width="480">
 
 ## Releases
 
-Release 1.1 is commit 94e340d. It recovers area and power in the flow alone, with the RTL, constraints and targets of release 1.0: hold repair with one RVT delay cell behind a setup guard, the ECO stage one corner a session, the clock tree's register leaves in LVT without dummy loads, and LVT logic with setup slack to spare swapped to RVT after routing (runs/r10_baseline.rst, runs/r11_recovery.rst). From a clean checkout of 94e340d, beside the locked limits and in an empty build folder, one `make signoff` (run r12, runs/r12_release_1_1.rst) built both revisions and gave SIGNOFF PASS for `batam_pcs` (29 passed, goals 5 of 5) and for `batam_pcs-1g` (30 passed, goals 7 of 7), with every own check passed, and `signoff run --release` passed on both. Every figure equals that of the trial r11, and the routed layout picture is byte-identical.
+Release 1.2 is commit 0a2e368. It gives the 960 MHz revision spare cells for metal-only fixes after first silicon (30 clusters of 14 cells, every register within 25 um of one), sizes each hold cell down to its deficit (HB1xp67 to HB4xp67), keeps hold cells off the input port nets of setup-critical ports, redoes the leakage stage's extraction when the ECO database's content changes, and shares the cores in `make signoff`, with the RTL, constraints and targets of release 1.1. From a clean checkout of 0a2e368, beside the locked limits, in an empty build folder and a bare environment, one `make signoff JOBS=12 ROUTE_THREADS=14` (run r17, runs/r17_release_1_2.rst) built both revisions in 3 h 15 min, ended with make's exit status 0, and gave SIGNOFF PASS for `batam_pcs` (29 passed, goals 5 of 5) and for `batam_pcs-1g` (30 passed, goals 7 of 7), with every own check passed; `signoff run --release` then gave SIGNOFF PASS on both. Every figure equals that of the trial r14 (runs/r14_spares_hold_sizes.rst, which also gives hold cells by class and power by group), and the routed layout picture is byte-identical. The release also holds the metal-only ECO stage (eco/metal.tcl), tried on a copy of r14's final database (run r16, runs/r16_metal_eco_on_r14.rst): frozen with the base layers kept, equiv and rtl passed, and one routing violation is open (below). The target `make metal-eco-layout` and the records r16 and r17 came after the release commit.
 
-Release 1.2 is in preparation. It gives the 960 MHz revision spare cells for metal-only fixes after first silicon (30 clusters of 14 cells, every register within 25 um of one), sizes each hold cell down to its deficit (HB1xp67 to HB4xp67), keeps hold cells off the input port nets of setup-critical ports, and adds a metal-only ECO stage (eco/metal.tcl; its trial in r16 passed frozen, equiv and rtl, and left one routing violation), with the RTL, constraints and targets of release 1.1. Its trial r14 (runs/r14_spares_hold_sizes.rst, flow of commit 2e44bba) gave SIGNOFF PASS for `batam_pcs` (29 passed) and `batam_pcs-1g` (30 passed) against the record of r11, and every own check passed once the shift simulation and the power table had learnt to leave the spare cells out. The clean `make signoff` of the release commit and `signoff run --release` are still to be run, so release 1.1 stands.
+Release 1.1 is commit 94e340d (run r12, runs/r12_release_1_1.rst): area and power recovered in the flow alone, with hold repair by one RVT delay cell behind a setup guard, the ECO stage one corner a session, the clock tree's register leaves in LVT, and LVT logic with setup slack to spare swapped to RVT after routing. Release 1.0 is commit add3df8 (run r09, runs/r09_release.rst). A repeat of release 1.1's `make signoff` (run r13, runs/r13_release_1_1_repeat.rst) failed once on a bench that the sign-off command could not start beside 16 busy threads; since release 1.2, `make signoff` runs the two sign-off runs one after the other within `JOBS`.
 
-The earlier releases are 1.0 (commit add3df8, run r09, runs/r09_release.rst) and 1.1 above. A repeat of release 1.1's `make signoff` (run r13, runs/r13_release_1_1_repeat.rst) failed once on a bench that the sign-off command could not start beside 16 busy threads; `make signoff` now runs the two sign-off runs one after the other within `JOBS`.
-
-| target | specification | release 1.1 (r12), 960 MHz | release 1.1 (r12), 1.0 GHz | release 1.2 trial (r14), 960 MHz | release 1.2 trial (r14), 1.0 GHz |
+| target | specification | release 1.1 (r12), 960 MHz | release 1.1 (r12), 1.0 GHz | release 1.2 (r17, equal to r14), 960 MHz | release 1.2 (r17, equal to r14), 1.0 GHz |
 |---|---|---|---|---|---|
 | core clock, SS 0.63 V 100 C, OCV | 960 MHz (1041.667 ps), then 1.0 GHz | setup +40.0 ps, TNS 0 | setup +15.7 ps, TNS 0 | setup +43.1 ps, TNS 0 | setup +15.2 ps, TNS 0 |
 | AXI clock | core clock / 2 | met | met | met | met |
@@ -37,21 +35,21 @@ The earlier releases are 1.0 (commit add3df8, run r09, runs/r09_release.rst) and
 | coverage | 90% of lines and branches | 99.3% and 98.5% | the same | 99.3% and 98.5% | the same |
 | mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 and 20 of 20 | the same | 29 of 30 and 20 of 20 | the same |
 | power of the locked traffic (own, `make power-locked`) | | 69.3 mW | 71.2 mW | 69.4 mW | 71.3 mW |
-| sign-off | SIGNOFF PASS | PASS, 29; `--release` passed | PASS, 30; `--release` passed | PASS, 29; `--release` not run | PASS, 30; `--release` not run |
+| sign-off | SIGNOFF PASS | PASS, 29; `--release` passed | PASS, 30; `--release` passed | PASS, 29; `--release` passed | PASS, 30; `--release` passed |
 
 ## What is closed and open
 
 RTL freeze: the RTL of commit 2e3bb28. A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the specification and interface (doc/), the Murphi models, the reference model and case generator, the RTL of every unit at full size, the self-checking bench with the lock-time unit test, the constraints of both modes with the period as a variable, the fixed outline, the flow from synthesis to GDS, the 1.0 GHz timing ECO as scripted rounds on a copy of the routed database (eco/), the hand-off views of both revisions, and the integration notes. Release 1.1's area and power recovery and its goals, with its clean run r12. For release 1.2, in the trial r14: the spare cells with their own check, hold cells sized to their deficit with the hold cells of every stage (2,075) within the 2,086 of the goal, no hold cell on the 100 worst setup paths, cell area 7,250.3 um2 with the spare cells, power 68.8 and 70.7 mW, and the 1.0 GHz revision on the new base with no ECO change. The pending list is empty.
+Closed: the specification and interface (doc/), the Murphi models, the reference model and case generator, the RTL of every unit at full size, the self-checking bench with the lock-time unit test, the constraints of both modes with the period as a variable, the fixed outline, the flow from synthesis to GDS, the 1.0 GHz timing ECO as scripted rounds on a copy of the routed database (eco/), the hand-off views of both revisions, and the integration notes. Release 1.1's area and power recovery and its goals (r12). Release 1.2 with its clean run r17: the spare cells with their own check, hold cells sized to their deficit with the hold cells of every stage (2,075) within the 2,086 of the goal and none on the 100 worst setup paths, cell area 7,250.3 um2 with the spare cells, power 68.8 and 70.7 mW, the 1.0 GHz revision on the new base with no ECO change, and the metal-only ECO stage with its trial's frozen, equiv and rtl (r16). The pending list is empty.
 
 Open and noticed:
-- Release 1.2 itself: one `make signoff` from a clean checkout of the release commit, with make's exit status kept, and `signoff run --release` on both configurations. r14 ran the same flow inputs in a build that kept the stages up to global route, and its own checks' scripts were corrected after it.
 - The metal-only ECO stage (eco/metal.tcl) leaves one routing violation in its trial. On a copy of r14's final database (run r16, runs/r16_metal_eco_on_r14.rst) it mapped the test change onto spare_27_dff and spare_26_nor2_1, rerouted the 7 touched nets and no other, kept all 311,790 cells, wrote the GDS, and passed frozen (base layers kept), equiv, rtl, lvs and drc; the routing check (`make metal-eco-layout`) failed on one M2 corner spacing violation between relock_taken and the untouched net1319, whose wire stood in the routing window as an obstruction, against which the router does not apply that rule. Two forms that gave the router the other nets' wires as their own metal crashed it (in its first round, and in writing back the access points after a clean route). r15 records the earlier forms that stopped on DRT-1231.
 - The hold cells leave 11 to spare under the 2,086 of the goal: the ECO stage's fast functional step now adds 239 (95 in r12), since a cell sized to the margin on placement estimates keeps no cushion for the routed wires. Its RSZ-0032 line reported 236; the hold-cell count takes the database's figure.
 - A hold cell goes on the branch that needs it where the repair splits a net's loads, and behind the port buffer for a port whose paths are short of setup; a cell shared by a setup-critical and a hold-critical endpoint behind one gate is not moved further down. hold-setup-paths tries smaller cells only on the worst path of each mode and period.
 - Hold at FF has the least margin: +7.1 ps in both modes.
 - The input ports keep most of the largest hold cells (269 of 364 at the hold stage are HB4xp67): the port registers sit at the mean clock arrival, and the need comes from the derates and uncertainty; the two forms of memory lead that were tried either broke the insertion cap or clocked the memories later (runs/r11_recovery.rst).
+- The metal-only ECO trial's copy was not timed and its power and IR drop were not run. On a database without spare cells, the stage's free-site spare placement (used only to make scratch copies of older releases) found room for two clusters.
 - The spare flip-flops are on the core clock only; a fix that needs an AXI-clock register has none. A fix register is not scanned.
 - Mutant survivors: the inverted clock gate (default draw), two deskew-memory mutants (seed 2) and the score overflow flag (seed 3), each with its argument in runs/v02_mutants.rst.
 - Scan chains have no lockup latches and no test patterns are delivered; shift is simulated on both netlists.
@@ -74,7 +72,7 @@ test command: `make -j3 test`
 | `make gds`, `make views` | the base's GDS and hand-off views: abstract LEF, netlist, Liberty and SPEF at SS and FF, and the SDC of both modes |
 | `make eco-1g`, `make views-1g` | the 1.0 GHz ECO rounds on a copy of the routed database, with their timing and change counts, and the revision's GDS and views |
 | `make signoff-1g`, `make checks-1g` | the whole sign-off run of `batam_pcs-1g`, and the own checks on the revision |
-| `make signoff` | everything from a clean checkout: the base to GDS and views, the ECO rounds and the revision's views, then the whole `signoff run` of `batam_pcs` and that of `batam_pcs-1g` one after the other at `-j` of `JOBS` minus 4, beside the own checks of both revisions one at a time at 4 threads (a log for each under build/signoff_checks, printed at the end), then the power groups; it fails if any of them fails, and each sign-off run passes only on SIGNOFF PASS and is not retried. It needs 15 cores for `JOBS=12 ROUTE_THREADS=14`, and about 22 GB of memory at its peak (the detailed route and the ECO stage's route); no other routing session may run beside it. From an empty build folder it is expected to take about 2 hours 40 minutes: in r14 detailed routing took 30 minutes, the ECO stage 36, the leakage stage 9, and the checks 35, and the stages up to global route took about 25 minutes in earlier runs |
+| `make signoff` | everything from a clean checkout: the base to GDS and views, the ECO rounds and the revision's views, then the whole `signoff run` of `batam_pcs` and that of `batam_pcs-1g` one after the other at `-j` of `JOBS` minus 4, beside the own checks of both revisions one at a time at 4 threads (a log for each under build/signoff_checks, printed at the end), then the power groups; it fails if any of them fails, and each sign-off run passes only on SIGNOFF PASS and is not retried. It needs 15 cores for `JOBS=12 ROUTE_THREADS=14`, and about 22 GB of memory at its peak (the detailed route and the ECO stage's route); no other routing session may run beside it. From an empty build folder it took 3 hours 15 minutes in r17, with runs of the metal-only ECO stage and its checks at 4 threads beside it for about 80 of its minutes (the stages up to global route 27 minutes, detailed routing 42, the ECO stage 52, the leakage stage 12, the checks 43); alone it is expected to take about 2 hours 40 minutes, as in r14 (detailed routing 30 minutes, the ECO stage 36) |
 | `make handoff-tables` | the pin map and measured port timing of both revisions for doc/integration.rst, from the views and sign-off runs |
 | `make hold-report`, `make hold-report-eco` | the hold cells of the hold stage's and of the ECO stage's steps by endpoint class and by size, with their area |
 | `make hold-setup-paths` | the hold cells on the 100 worst setup paths of both modes at 1000 and 1041.667 ps before the leakage stage, and a trial of every smaller size for the cells on each worst path at FF (`hold-setup-paths-bad` must fail) |
