@@ -95,11 +95,20 @@ see the other nets' wires as metal of their own nets:
 - a copy of each such net's wire as special wiring of that net, the wire
   itself detached, the net marked special for the route: the router cleared
   the window in four rounds (14, 1, 1 and 0 violations, against 47 and 0 in
-  two rounds with obstructions) and then crashed while writing back the pins' access points
-  (``drt::io::Writer::updateDbAccessPoints``, ``odb::dbITerm::setAccessPoint``,
+  two rounds with obstructions) and then crashed while writing back the
+  pins' access points (``drt::io::Writer::updateDbAccessPoints``, ``odb::dbITerm::setAccessPoint``,
   by a backtrace under gdb), so the stage wrote no database.
 
-The committed stage keeps the obstructions. A fix made with it today needs
-the routing check on its layout and, where it finds a violation, a manual
-repair of the named wire. Nothing else of the changed copy was checked:
-timing, power and IR drop were not run on it.
+A fourth form kept the obstructions and gave the touched nets, for the route
+only, a non-default rule of twice the spacing on M2 to M7 (36 nm), so that a
+new wire would stand a track clear of every obstruction. The router applied
+that spacing against the obstructions, but near the touched nets' pins it
+could not keep it: it went from 168 violations to 6 after its 16 rounds, all
+metal spacing between the touched nets (``_32453_`` on M3 and M4 and
+``spare_27_low`` on M2) and obstructions, and the stage stopped as it must
+on violations of the touched nets.
+
+The committed stage keeps the obstructions without the wider spacing. A fix
+made with it today needs the routing check on its layout and, where it finds
+a violation, a manual repair of the named wire. Nothing else of the changed
+copy was checked: timing, power and IR drop were not run on it.

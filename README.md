@@ -44,7 +44,7 @@ RTL freeze: the RTL of commit 2e3bb28. A later RTL change needs a reason from a 
 Closed: the specification and interface (doc/), the Murphi models, the reference model and case generator, the RTL of every unit at full size, the self-checking bench with the lock-time unit test, the constraints of both modes with the period as a variable, the fixed outline, the flow from synthesis to GDS, the 1.0 GHz timing ECO as scripted rounds on a copy of the routed database (eco/), the hand-off views of both revisions, and the integration notes. Release 1.1's area and power recovery and its goals (r12). Release 1.2 with its clean run r17: the spare cells with their own check, hold cells sized to their deficit with the hold cells of every stage (2,075) within the 2,086 of the goal and none on the 100 worst setup paths, cell area 7,250.3 um2 with the spare cells, power 68.8 and 70.7 mW, the 1.0 GHz revision on the new base with no ECO change, and the metal-only ECO stage with its trial's frozen, equiv and rtl (r16). The pending list is empty.
 
 Open and noticed:
-- The metal-only ECO stage (eco/metal.tcl) leaves one routing violation in its trial. On a copy of r14's final database (run r16, runs/r16_metal_eco_on_r14.rst) it mapped the test change onto spare_27_dff and spare_26_nor2_1, rerouted the 7 touched nets and no other, kept all 311,790 cells, wrote the GDS, and passed frozen (base layers kept), equiv, rtl, lvs and drc; the routing check (`make metal-eco-layout`) failed on one M2 corner spacing violation between relock_taken and the untouched net1319, whose wire stood in the routing window as an obstruction, against which the router does not apply that rule. Two forms that gave the router the other nets' wires as their own metal crashed it (in its first round, and in writing back the access points after a clean route). r15 records the earlier forms that stopped on DRT-1231.
+- The metal-only ECO stage (eco/metal.tcl) leaves one routing violation in its trial. On a copy of r14's final database (run r16, runs/r16_metal_eco_on_r14.rst) it mapped the test change onto spare_27_dff and spare_26_nor2_1, rerouted the 7 touched nets and no other, kept all 311,790 cells, wrote the GDS, and passed frozen (base layers kept), equiv, rtl, lvs and drc; the routing check (`make metal-eco-layout`) failed on one M2 corner spacing violation between relock_taken and the untouched net1319, whose wire stood in the routing window as an obstruction, against which the router does not apply that rule. Two forms that gave the router the other nets' wires as their own metal crashed it (in its first round, and in writing back the access points after a clean route), and a third that routed the touched nets at twice the spacing, a track clear of the obstructions, left 6 spacing violations next to their pins. r15 records the earlier forms that stopped on DRT-1231.
 - The hold cells leave 11 to spare under the 2,086 of the goal: the ECO stage's fast functional step now adds 239 (95 in r12), since a cell sized to the margin on placement estimates keeps no cushion for the routed wires. Its RSZ-0032 line reported 236; the hold-cell count takes the database's figure.
 - A hold cell goes on the branch that needs it where the repair splits a net's loads, and behind the port buffer for a port whose paths are short of setup; a cell shared by a setup-critical and a hold-critical endpoint behind one gate is not moved further down. hold-setup-paths tries smaller cells only on the worst path of each mode and period.
 - Hold at FF has the least margin: +7.1 ps in both modes.
